@@ -1,0 +1,17 @@
+// Two-stage synchronizer for one signal or a Gray-coded bus
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q <= stage1;
+  end
+
+endmodule
