@@ -11,7 +11,7 @@ Byte ``k`` of a 256-bit beat is ``data[8*k+7:8*k]``. Fields of the Fibre Channel
 Ports
 -----
 
-Every output is driven from a register. Every input is sampled into a register before it is used, except the clocks and ``scan_*``.
+Every output is driven from a register. Every input is sampled into a register before it is used, except the clocks, ``scan_*`` and the two ready inputs (``mir_ready`` and ``drn_tready``), which steer their output registers in the same cycle as a valid/ready handshake requires.
 
 .. list-table::
    :header-rows: 1
@@ -655,10 +655,10 @@ Each domain has its own reset, synchronized inside the unit, and is used synchro
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 264 ``clk`` cycles (at least 132 ``mgmt_clk`` cycles)
+     - 264 ``clk`` cycles (about 125 ``mgmt_clk`` cycles)
      - the sweep of 256 exact-match and tracker addresses, the synchronizers and the FIFO handshake
    * - ``mgmt_rst_n``
-     - 8 ``mgmt_clk`` cycles (at least 17 ``clk`` cycles)
+     - 8 ``mgmt_clk`` cycles (about 17 ``clk`` cycles)
      - the synchronizers in both domains and the FIFO handshake
 
 Core reset alone
