@@ -275,7 +275,7 @@ so the 56 bits stored in an entry and its index give back the whole key.
    * - 63
      - valid
 
-Each entry also has a 2-bit age, held in flip-flops and not visible in the word. An insert or a hit sets the age to 0. Every ``AGE_PERIOD * 256`` cycles all ages that are below 3 step up by one. An entry whose age is 3 is expired: it never hits and is free for an insert. With ``AGE_PERIOD`` at 0 nothing ages.
+Each entry also has a 2-bit age, held in flip-flops and not visible in the word. An insert or a hit sets the age to 0. Every ``AGE_PERIOD * 256`` cycles all ages that are below 3 step up by one, at the end of cycle ``256 * AGE_PERIOD * k - 1`` counted from the first cycle after reset. A frame's tracker lookup and its change take effect at the end of its cycle 6, after an age step in the same cycle. An entry whose age is 3 is expired: it never hits and is free for an insert. With ``AGE_PERIOD`` at 0 nothing ages.
 
 Lookup order
 ~~~~~~~~~~~~
@@ -326,11 +326,11 @@ A command whose exchange key is already in the tracker (valid and unexpired) rep
 
 A status frame that hits deletes the entry after taking its rule.
 
-An insert writes the way that holds the same key. Otherwise it writes the first free or expired way (way 0 first). When both are live it replaces the way with the higher age, or way 0 on a tie. Inserts and deletes made by earlier frames and still on their way to the memory count as live entries here.
+An insert writes the way that holds the same key. Otherwise it writes the first free or expired way (way 0 first). When both are live it replaces the way with the higher age, or way 0 on a tie. An insert made by an earlier frame and still on its way to the memory counts as a live entry here, and a pending delete leaves its way free. A delete writes an all-zero word. If both ways hold the same key, which only configuration writes can cause, way 0 is used.
 
 Every lookup sees the tracker as left by every frame whose first beat came earlier, including inserts and deletes that have not yet reached the memory. In particular a follower whose first beat is two cycles behind its command's first beat finds the command's entry. Configuration writes to the tracker are ordered as described under configuration hazards.
 
-Each insert and each delete (by a command or a status frame, not by aging or by a configuration write) sends a tracker event on the drain port when events are enabled in ``CONTROL``.
+Each insert and each delete (by a command or a status frame, not by aging or by a configuration write) sends a tracker event on the drain port when events are enabled in ``CONTROL``. A delete event carries the rule of the deleted entry.
 
 Policers
 ~~~~~~~~
@@ -339,7 +339,7 @@ There are 32 token-bucket policers. Each has a burst size and a rate, in bytes, 
 
 Refill visits one bucket per cycle in turn, starting with bucket 0 in the first cycle after reset, so each bucket is refilled once every 32 cycles. A refill sets ``level = min(level + rate, burst)``.
 
-A frame whose rule enables policer ``p`` conforms when ``level(p) >= 0`` in its cycle 7. A conforming frame's length in bytes is debited from the level in the later of its cycle 7 and the cycle after its last beat. A bucket can therefore go below zero by at most one frame, and the level reads from -2,176 upwards.
+A frame whose rule enables policer ``p`` conforms when ``level(p) >= 0`` in its cycle 7. The check and the debit apply whether or not the frame passes its LUN check and whatever its destination. A conforming frame's length in bytes is debited from the level in the later of its cycle 7 and the cycle after its last beat. A bucket can therefore go below zero by at most one frame, and the level reads from -2,176 upwards.
 
 When refill, debit and a conformance check meet on one bucket in one cycle, the check reads the level at the start of the cycle, and the new level is ``min(level + rate, burst) - debit``. Two debits never meet, because the tap carries one frame at a time. A configuration write to the level replaces the result of that cycle, so a refill or debit of that cycle is lost. A write of burst or rate is used from the next cycle.
 
@@ -633,7 +633,7 @@ Counters are 32 bits, wrap, and read as the low half of the word. RC means read,
 Configuration hazards
 ---------------------
 
-Configuration commands are executed in the order they were taken, one at a time. Where a command meets the traffic on one entry, the outcome is as follows.
+Configuration commands are executed in the order they were taken, one at a time. A policer read can take up to 32 cycles, because it waits for the refill to pass its bucket. Where a command meets the traffic on one entry, the outcome is as follows.
 
 * A write to an exact-match, tracker or action entry is seen by a lookup that reads that memory after the write was issued, and not by one that read it earlier. Writes wait in a short queue in front of each memory for a cycle that no lookup owns, and a lookup of the same address takes the queued data. A lookup therefore sees either the whole old entry or the whole new one, never a mix. Which one, for a write issued while the frame is in the pipeline, is free.
 * A write to a wildcard entry or to policer settings is likewise seen whole or not at all by each frame.

@@ -90,10 +90,10 @@ Cycle 0 is the cycle in which ``tap_sof`` is at the port, and the tap registers 
      - 4-way and 2-way tag compare on the read data, in-flight list check, wildcard priority
      - lookup channel
    * - 4
-     - way select, source priority (tracker, exact match, wildcard), action address registered
+     - way select, source priority (tracker, exact match, wildcard), action address registered; a command reads its action word here
      - lookup channel
    * - 5
-     - action macro read
+     - action macro read for every other frame; a command decides its tracker insert or delete
      - lookup channel
    * - 6
      - action entry registered
@@ -162,7 +162,9 @@ For example, with back-to-back two-beat frames A, B, C and D starting in cycles 
 
 A three-beat frame only spreads the reads further apart and leaves more free cycles.
 
-The tracker needs one more rule to stay correct at this rate. A command's insert reaches its macro several cycles after its lookup, so a follower two cycles behind it would miss the entry. Every FCP_CMND is therefore held in an in-flight list from its cycle 2 until its insert is queued, and a later lookup checks the list in its cycle 3 alongside the read data. The list also steers a second insert into the same bucket to the other way. How ways are chosen, when an entry expires and what a lookup sees of pending writes are given in the FMC interface specification (sections Exchange tracker and Configuration hazards).
+The tracker needs one more rule to stay correct at this rate. A command's insert reaches its macro several cycles after its lookup, so a follower two cycles behind it would miss the entry. The first plan kept every FCP_CMND in an in-flight list, but a follower must choose its action address in its cycle 4, before the command ahead of it knows whether it inserts. We therefore read a command's action word a cycle early, in its cycle 4, because a command's rule comes straight from the exact-match or wildcard result and never from the tracker. The command then decides its insert or delete in cycle 5. A command and another frame never read the action macro in the same cycle, because that would need their first beats one cycle apart, and first beats are at least two cycles apart.
+
+In place of the list, each frame in the pipeline carries its own copy of its tracker bucket, and every later tracker change to that bucket updates the copy. Each frame's change lands at the end of its cycle 6, in frame order. A follower's cycle-4 decision also takes in the pending change of the frame two cycles ahead, and age steps are announced three cycles early so that the copies agree with the flops. The result is what the list was meant to give: every lookup sees the tracker as left by every earlier frame, and a second insert into the same bucket goes to the other way. How ways are chosen, when an entry expires and what a lookup sees of pending writes are given in the FMC interface specification (sections Exchange tracker and Configuration hazards).
 
 The policer needs the bucket index from the action entry, which arrives in cycle 6, while a two-beat frame's last beat is already gone in cycle 1. The debit is therefore made at the later of cycle 7 and the cycle after the last beat, and a bucket can go below zero by up to one frame. The order of refill, debit and conformance on one bucket is given in the FMC interface specification (section Policers).
 
