@@ -481,14 +481,14 @@ Each unit handles a header word as follows:
 * A unicast packet with a count of 0 that is already taken or refused is forwarded unchanged. So a refused packet returns to the master untouched, and the master retries it.
 * A broadcast packet is taken by every unit that can take it, and each of them sets taken. A unit that cannot sets refused. Later units still take a broadcast that is marked refused. The count of a broadcast is not changed.
 
-A unit refuses a packet while its core domain is in reset, when a write has more data words than the command FIFO has free entries, when a read finds all four read credits in use, and when the command is not 1 or 2.
+A unit refuses a packet while its core domain is in reset (and for two to three ``mgmt_clk`` cycles after the end of that reset reaches the management domain), when a write has more data words than the command FIFO has free entries, when a read finds all four read credits in use, and when the packet is malformed. A packet is malformed when its command is not 1 or 2, when a write's count is 0 or above 4 or its header is also its last word, and when a read has a nonzero count or its header is not its last word. A taken write whose number of data words differs from its count is dropped whole.
 
 After ``mgmt_rst_n`` the unit forwards words without parsing them until it sees a word with ``ring_in_first``. If a new first word arrives before the last word of a packet that it is taking, the cut packet is dropped whole, and none of its writes is made. A write packet's words are held until its last word has arrived, and only then passed to the core domain.
 
 Read credits
 ~~~~~~~~~~~~
 
-A unit accepts at most four reads whose responses have not yet left the drain port. A credit is used when a read is taken and returned when its response transfer completes on the drain port.
+A unit accepts at most four reads whose responses have not yet left the drain port. A credit is used when a read is taken and returned when its response transfer completes on the drain port. A reset of either domain returns the credits of the reads whose responses it drops.
 
 Drain port
 ----------
@@ -541,7 +541,7 @@ A capture record is sent beat by beat, the low 128 bits of each beat first, so a
 
 An abort transfer has ``drn_tlast`` high, ``drn_tkeep`` at 0 and 0xFF in bits 7:0. It closes a capture packet that a core domain reset has cut.
 
-Read responses and tracker events share one 16-entry FIFO from the core domain. An event is written only while at least five entries are free, so the four credited responses always find room. An event that finds no room is dropped and counted in ``EVENT_DROPS``.
+Read responses and tracker events share one 16-entry FIFO from the core domain. An event is written only while at least five entries are free, so the four credited responses always find room. An event that finds no room is dropped and counted in ``EVENT_DROPS``. The writer sees the reader's progress through a synchronizer, so whether an event that meets exactly five free entries is kept is free. Capture records pass through an 8-entry drain FIFO of 128-bit transfers.
 
 Registers
 ---------
@@ -628,7 +628,7 @@ The address map is reached by ring writes and reads. A write to a read-only regi
      - RW
      - signed level, sign-extended to 64 bits
 
-Counters are 32 bits, wrap, and read as the low half of the word. RC means read, and cleared by any write. Every register and table resets to 0 with the core domain, except the action table, which is not cleared. Its entries are reached only through table entries written afterwards.
+Counters are 32 bits, wrap, and read as the low half of the word. RC means read, and cleared by any write. A clearing write in the same cycle as a counted event leaves the counter at 1. Every register and table resets to 0 with the core domain, except the action table, which is not cleared. Its entries are reached only through table entries written afterwards.
 
 Configuration hazards
 ---------------------
@@ -671,6 +671,6 @@ The core domain leaves reset at the second rising edge of ``clk`` at which ``rst
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
-While ``mgmt_rst_n`` is low, ``ring_out_valid`` and ``drn_tvalid`` are low, and words on the ring are lost. The command FIFO and the response and event FIFO are emptied, so reads in flight get no response and events in them are lost. The core domain keeps running. The capture reader returns to the header of the record that it was sending and sends it again from the start, so the first drain transfer after the reset is always a packet header. Records that had already been passed whole to the drain FIFO are lost. Each resend is counted in ``DRAIN_RESTARTS``.
+While ``mgmt_rst_n`` is low, ``ring_out_valid`` and ``drn_tvalid`` are low, and words on the ring are lost. The command FIFO and the response and event FIFO are emptied, so reads in flight get no response and events in them are lost. The core domain keeps running. The capture reader returns to the header of the record that it was sending and sends it again from the start, so the first drain transfer after the reset is always a packet header. Records that had already been passed whole to the drain FIFO are lost. A resend is counted in ``DRAIN_RESTARTS`` when part of the record had already entered the drain FIFO.
 
 The management domain leaves reset at the second rising edge of ``mgmt_clk`` at which ``mgmt_rst_n`` is high. From the third such edge the node parses again, starting at the next word with ``ring_in_first``, and ``drn_tvalid`` may rise.

@@ -8,7 +8,7 @@ module ICGx1_ASAP7_75t_L (
 
   reg enable_latched;
 
-  always @(CLK or ENA or SE)
+  always_latch
     if (!CLK)
       enable_latched = ENA | SE;
 
