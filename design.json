@@ -63,7 +63,7 @@
     "data": [
       "tests/cases/arcs.txt"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

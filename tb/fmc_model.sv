@@ -431,7 +431,6 @@ package fmc_model_pkg;
     longint touch_early [2][256];
     longint touch_late [2][256];
     bit touch_by_frame [2][256];
-    bit tracker_deleted [2][256];
     bit [63:0] action [128];
     bit action_known [128];
     bit [63:0] wildcard_entry [WC_ENTRIES];
@@ -469,7 +468,6 @@ package fmc_model_pkg;
           touch_early[w][i] = 0;
           touch_late[w][i] = 0;
           touch_by_frame[w][i] = 0;
-          tracker_deleted[w][i] = 0;
         end
       for (int i = 0; i < WC_ENTRIES; i++)
         wildcard_entry[i] = '0;
@@ -481,8 +479,12 @@ package fmc_model_pkg;
         counter[c] = '0;
       frame_number = 0;
       for (int i = 0; i < pending.size(); i++)
-        if (region_of(pending[i].address) == REGION_ACTION)
-          make_doubtful(pending[i].address, pending[i].data);
+        if (region_of(pending[i].address) == REGION_ACTION) begin
+          if (pending[i].done_cycle >= 0)
+            commit(pending[i].address, pending[i].data, 0, 0);
+          else
+            make_doubtful(pending[i].address, pending[i].data);
+        end
       retired += pending.size();
       pending.delete();
       for (int i = doubtful_address.size() - 1; i >= 0; i--)
@@ -517,7 +519,6 @@ package fmc_model_pkg;
           touch_early[address[8]][address[7:0]] = early;
           touch_late[address[8]][address[7:0]] = late;
           touch_by_frame[address[8]][address[7:0]] = 0;
-          tracker_deleted[address[8]][address[7:0]] = 0;
         end
         REGION_ACTION: begin
           action[address[6:0]] = data;
@@ -846,11 +847,10 @@ package fmc_model_pkg;
             i--;
           end
 
-      tracker_deleted[result.way][result.index] = result.delete;
       if (result.insert)
         tracker[result.way][result.index] = result.word;
       else if (result.delete)
-        tracker[result.way][result.index] = {1'b0, result.word[62:0]};
+        tracker[result.way][result.index] = '0;
       if (result.insert || result.touch) begin
         touch_early[result.way][result.index] = lookup_cycle;
         touch_late[result.way][result.index] = lookup_cycle + 10;

@@ -115,7 +115,6 @@ package fmc_tb_pkg;
     bit registered;
     longint header_mgmt;
     longint header_core;
-    bit [63:0] returned;
     read_check response;
     bit raw;
     longint not_before;
@@ -296,6 +295,7 @@ module fmc_tb;
   logic mgmt_rst_n = 1'b0;
   real clk_period = 0.9434;
   real mgmt_period = 2.0;
+  // mgmt_clk starts at an odd offset so that its edges walk across every phase of clk
   real mgmt_phase = 0.3711;
 
   // Ports
@@ -410,14 +410,12 @@ module fmc_tb;
   longint core_rise = -100000;
   bit core_hold = 1'b1;
   int core_hold_edges = 0;
-  int core_hold_mgmt_edges = 0;
   bit core_model_reset_due = 0;
 
   // Management reset tracking
   int mgmt_high_edges = 0;
   longint mgmt_fall = -100000;
   longint mgmt_rise = -100000;
-  longint mgmt_fall_core = -100000;
   bit mgmt_hold = 1'b1;
   int mgmt_hold_edges = 0;
 
@@ -439,7 +437,6 @@ module fmc_tb;
   frame_check debit_waiting [$];
   bit hypothesis_alive [HYPOTHESES];
   int prefix_floor = 0;
-  bit garbage_sidebands = 1'b1;
 
   // Expected streams
   copy_check capture_queue [$];
@@ -495,7 +492,6 @@ module fmc_tb;
   ring_packet ring_current_sampled = null;
   int ring_index_sampled = 0;
   int outstanding_history [4];
-  longint last_write_mgmt = -100000;
 
   // Checked items
   int checked_verdicts = 0;
@@ -646,14 +642,18 @@ module fmc_tb;
 
   function automatic string verdict_text(frame_check check);
     string text = "";
+    bit [15:0] listed [$];
     foreach (check.alternative[a])
       for (int h = 0; h < HYPOTHESES; h++)
         if (hypothesis_alive[h]) begin
           int c = check.policed ? check.conform[h] : 1;
-          if (c != 0)
-            text = {text, $sformatf(" 0x%04h", verdict_of(check.alternative[a], 1'b0))};
-          if (c != 1)
-            text = {text, $sformatf(" 0x%04h", verdict_of(check.alternative[a], 1'b1))};
+          for (int nc = 0; nc < 2; nc++) begin
+            bit [15:0] value = verdict_of(check.alternative[a], nc[0]);
+            if ((nc == 0 && c == 0) || (nc == 1 && c == 1) || value inside {listed})
+              continue;
+            listed.push_back(value);
+            text = {text, $sformatf(" 0x%04h", value)};
+          end
         end
     return text;
   endfunction
@@ -962,8 +962,8 @@ module fmc_tb;
       if (tap_frame != null)
         tap_idle++;
       tap_valid <= 1'b0;
-      tap_sof <= garbage_sidebands ? random_word() % 2 == 1 : 1'b0;
-      tap_eof <= garbage_sidebands ? random_word() % 2 == 1 : 1'b0;
+      tap_sof <= random_word() % 2 == 1;
+      tap_eof <= random_word() % 2 == 1;
       tap_data <= random_beat();
       tap_port <= 2'(random_word());
       tap_empty <= 5'(random_word());
@@ -1014,7 +1014,7 @@ module fmc_tb;
     if (core_hold) begin
       rst_n <= 1'b0;
       core_hold_edges++;
-      if (core_hold_edges >= 264 && core_hold_mgmt_edges >= 132)
+      if (core_hold_edges >= 264)
         core_hold = 0;
     end
     else
@@ -1033,7 +1033,6 @@ module fmc_tb;
   function automatic void mgmt_fell();
     if (debug) $display("DEBUG mgmt fell %0d", mgmt_cycle);
     mgmt_fall = mgmt_cycle;
-    mgmt_fall_core = core_cycle;
     model.writes_maybe_lost(core_cycle - 136);
     foreach (response_queue[i])
       response_queue[i].optional = 1;
@@ -1094,7 +1093,7 @@ module fmc_tb;
     packet.registered = 1;
     // The node learns of a core reset through a synchronizer, so a packet taken just after rst_n falls is lost
     lost = core_fall > core_rise;
-    if (packet.command() == 4'd1) begin
+    if (packet.command() == 4'd1 && packet.word.size() - 1 == int'(packet.word[0][42:40])) begin
       for (int i = 1; i < packet.word.size(); i++) begin
         bit [19:0] address = packet.address() + 20'(i - 1);
         if (!lost)
@@ -1102,7 +1101,6 @@ module fmc_tb;
         else if (region_of(address) == REGION_ACTION)
           model.make_doubtful(address, packet.word[i]);
       end
-      last_write_mgmt = mgmt_cycle;
     end
     else if (packet.command() == 4'd2) begin
       read_check response = new();
@@ -1151,7 +1149,6 @@ module fmc_tb;
         fail($sformatf("forwarded header: expected %h, seen %h", expected, ring_out_data));
       if (packet != null) begin
         packet.state = PACKET_FORWARDED;
-        packet.returned = ring_out_data;
       end
       return;
     end
@@ -1165,7 +1162,6 @@ module fmc_tb;
     end
     if (packet == null)
       return;
-    packet.returned = ring_out_data;
     if (took && packet.expect_outcome == OUTCOME_REFUSE)
       fail($sformatf("packet with header %h was taken but must be refused", header));
     if (!took && packet.expect_outcome == OUTCOME_TAKE)
@@ -1370,13 +1366,6 @@ module fmc_tb;
     if (response.address >= ADDR_FRAMES && response.address <= ADDR_DRAIN_RESTARTS)
       return;
 
-    // A deleted tracker entry reads as 0 or as the old entry with its valid bit cleared
-    if (region == REGION_TRACKER && model.tracker_deleted[response.address[8]][response.address[7:0]] &&
-        model.doubtful_index(response.address) < 0) begin
-      if (seen !== 64'h0 && seen !== expected)
-        fail($sformatf("deleted tracker entry 0x%05h: expected 0 or %h, seen %h", response.address, expected, seen));
-      return;
-    end
     if (seen !== expected)
       fail($sformatf("read of 0x%05h (tag %0d): expected %h, seen %h", response.address, response.tag,
                      expected, seen));
@@ -1546,8 +1535,6 @@ module fmc_tb;
       if (mgmt_high_edges == 1)
         mgmt_rose();
     end
-    if (core_hold)
-      core_hold_mgmt_edges++;
     if (purge_at_mgmt == mgmt_cycle)
       purge_after_core_reset();
 
@@ -1583,22 +1570,6 @@ module fmc_tb;
     repeat (cycles) @(posedge mgmt_clk);
   endtask
 
-  // Core reset of minimum length, started at the next clk edge
-  task automatic reset_core();
-    @(posedge clk);
-    core_hold_edges = 0;
-    core_hold_mgmt_edges = 0;
-    core_hold = 1;
-    wait (core_hold == 0);
-  endtask
-
-  task automatic reset_mgmt();
-    @(posedge mgmt_clk);
-    mgmt_hold_edges = 0;
-    mgmt_hold = 1;
-    wait (mgmt_hold == 0);
-  endtask
-
   task automatic wait_core_ready();
     while (core_high_edges < 3)
       @(posedge clk);
@@ -1613,10 +1584,6 @@ module fmc_tb;
   function automatic fmc_frame new_frame(bit [7:0] r_ctl, bit [7:0] frame_type, bit [23:0] d_id, bit [23:0] s_id,
                                          bit exchange_context, bit [15:0] ox_id, bit [15:0] lun, int beats);
     return stimulus.frame(r_ctl, frame_type, d_id, s_id, exchange_context, ox_id, lun, beats);
-  endfunction
-
-  function automatic fmc_frame flow_frame(bit [23:0] d_id, bit [23:0] s_id, int beats);
-    return new_frame(8'h22, 8'h01, d_id, s_id, 1'b0, 16'(random_word()), 16'(random_word()), beats);
   endfunction
 
   task automatic send_frame(fmc_frame frame);
@@ -1731,18 +1698,6 @@ module fmc_tb;
   // Configuration
   task automatic set_control(bit [3:0] bits);
     write_one(ADDR_CONTROL, {60'h0, bits});
-  endtask
-
-  task automatic set_action(int rule, bit [63:0] word);
-    write_one(BASE_ACTION + 20'(rule), word);
-  endtask
-
-  task automatic set_exact(int way, bit [47:0] key, int rule);
-    write_one(BASE_EXACT + 20'(256 * way) + 20'(exact_hash(key, way)), exact_word(key, 7'(rule)));
-  endtask
-
-  task automatic set_wildcard(int index, bit [47:0] key, bit [5:0] mask, int rule);
-    write_one(BASE_WILDCARD + 20'(index), wildcard_word(key, mask, 7'(rule)));
   endtask
 
   task automatic set_policer(int bucket, int burst, int rate);
@@ -1905,7 +1860,11 @@ module fmc_tb;
       ring_entered[i].valid = 0;
       ring_entered[i].skip = 1;
       ring_entered[i].packet = null;
+      outstanding_history[i] = 0;
     end
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 256; i++)
+        exact_used[w][i] = 0;
     begin
       longint no_refill [$];
       for (int h = 0; h < HYPOTHESES; h++) begin

@@ -6,15 +6,22 @@
 
   localparam bit [7:0] WILDCARD_DOMAIN = 8'hE1;
   localparam bit [23:0] WILDCARD_SOURCE = 24'h0A0B0C;
+  localparam bit [15:0] LUN_LOW = 16'h5AB5;
+  localparam bit [15:0] LUN_HIGH = 16'hA54A;
+
+  // A LUN one bit away from a bound of rule 6, so that any wrong LUN bit can move it across
+  function automatic bit [15:0] lun_near_bound();
+    bit [15:0] bound = chance(50) ? LUN_LOW : LUN_HIGH;
+    return chance(80) ? bound ^ (16'd1 << random_range(0, 15)) : bound;
+  endfunction
 
   bit [23:0] flow_s [$];
   bit [23:0] flow_d [$];
-  int flow_rule [$];
   bit [23:0] tracked_s [$];
   bit [23:0] tracked_d [$];
   bit exact_used [4][256];
 
-  // Open exchanges of the background traffic
+  // Open exchanges
   bit [23:0] exchange_originator [$];
   bit [23:0] exchange_responder [$];
   bit [15:0] exchange_ox [$];
@@ -60,7 +67,7 @@
     write(BASE_WILDCARD + 20'(index), words);
   endtask
 
-  // A flow in a way whose bucket is still free
+  // Flow in a free bucket
   task automatic add_flow(int rule, bit tracked, int way = -1);
     bit [23:0] s_id, d_id;
     int chosen;
@@ -73,7 +80,6 @@
     put_exact(chosen, {s_id, d_id}, rule);
     flow_s.push_back(s_id);
     flow_d.push_back(d_id);
-    flow_rule.push_back(rule);
     if (tracked) begin
       tracked_s.push_back(s_id);
       tracked_d.push_back(d_id);
@@ -94,7 +100,7 @@
     rules.push_back(action_word(16'h0, 16'h0, 2'd1, 1'b0, 5'd0, 1'b0, 7'd3, 1'b0));
     rules.push_back(action_word(16'h0, 16'h0, 2'd2, 1'b0, 5'd0, 1'b0, 7'd2, 1'b0));
     rules.push_back(action_word(16'h0, 16'h0, 2'd0, 1'b0, 5'd0, 1'b0, 7'd0, 1'b0));
-    rules.push_back(action_word(16'h0010, 16'h002F, 2'd1, 1'b1, 5'd0, 1'b0, 7'd0, 1'b1));
+    rules.push_back(action_word(LUN_LOW, LUN_HIGH, 2'd1, 1'b1, 5'd0, 1'b0, 7'd0, 1'b1));
     rules.push_back(action_word(16'h0, 16'h0, 2'd2, 1'b0, 5'd3, 1'b1, 7'd0, 1'b0));
     rules.push_back(action_word(16'h0, 16'h0, 2'd3, 1'b0, 5'd0, 1'b0, 7'd0, 1'b0));
     rules.push_back(action_word(16'h0, 16'h0, 2'd2, 1'b0, 5'd0, 1'b0, 7'd0, 1'b1));
@@ -104,7 +110,7 @@
     set_actions(1, rules);
   endtask
 
-  // Rules 1 to 12, sixteen exact-match flows, four wildcard entries and one policer
+  // Standard configuration
   task automatic standard_setup(bit [3:0] control_bits);
     int untracked [8] = '{1, 2, 3, 4, 5, 7, 8, 12};
     bit [23:0] shared_s, shared_d;
@@ -113,7 +119,6 @@
         exact_used[w][i] = 0;
     flow_s.delete();
     flow_d.delete();
-    flow_rule.delete();
     tracked_s.delete();
     tracked_d.delete();
     exchange_originator.delete();
@@ -141,7 +146,6 @@
     put_exact(1, {shared_s, shared_d}, 2);
     flow_s.push_back(shared_s);
     flow_d.push_back(shared_d);
-    flow_rule.push_back(2);
 
     put_wildcard(2, {24'h0, WILDCARD_DOMAIN, 16'h0}, 6'b000100, 10);
     put_wildcard(7, {WILDCARD_SOURCE, 24'h0}, 6'b111000, 11);
@@ -151,7 +155,7 @@
     set_control(control_bits);
   endtask
 
-  // One frame of the mixed background traffic
+  // Mixed background frame
   function automatic fmc_frame random_frame(int min_beats, int max_beats);
     int beats = random_range(min_beats, max_beats);
     int choice = random_range(0, 99);
@@ -193,7 +197,7 @@
         void'(exchange_responder.pop_front());
         void'(exchange_ox.pop_front());
       end
-      return new_frame(RCTL_COMMAND, TYPE_FCP, tracked_d[f], tracked_s[f], 1'b0, ox, 16'(random_range(0, 63)), beats);
+      return new_frame(RCTL_COMMAND, TYPE_FCP, tracked_d[f], tracked_s[f], 1'b0, ox, lun_near_bound(), beats);
     end
     else begin
       int e = random_range(0, exchange_ox.size() - 1);
@@ -217,7 +221,7 @@
     end
   endfunction
 
-  // Background traffic until traffic_stop, the tap queue kept short
+  // Background traffic
   task automatic traffic(int min_beats, int max_beats, int gap_percent, int max_gap);
     traffic_running = 1;
     traffic_stop = 0;
@@ -250,7 +254,7 @@
     end
   endtask
 
-  // Several reads at once; refused ones go round again
+  // Pipelined reads
   task automatic read_many(bit [19:0] addresses [$]);
     ring_packet packets [$];
     foreach (addresses[i]) begin
@@ -276,8 +280,8 @@
     addresses.push_back(BASE_WILDCARD + 20'd7);
     addresses.push_back(BASE_WILDCARD + 20'd15);
     addresses.push_back(BASE_TRACKER + 20'(random_range(0, 511)));
-    addresses.push_back(BASE_POLICER + 20'd6);
-    addresses.push_back(BASE_POLICER + 20'd7);
+    for (int i = 0; i < 64; i++)
+      addresses.push_back(BASE_POLICER + 20'(i));
     addresses.push_back(ADDR_CONTROL);
     addresses.push_back(ADDR_AGE_PERIOD);
     addresses.push_back(BASE_ACTION + 20'd6);
@@ -327,7 +331,6 @@
   task automatic start_core_reset();
     @(posedge clk);
     core_hold_edges = 0;
-    core_hold_mgmt_edges = 0;
     core_hold = 1;
   endtask
 
@@ -378,32 +381,19 @@
       release_edge = core_cycle;
 
       // Accesses around the release: rst_n is first sampled high at release_edge + 2
-      case (round)
-        0: begin
-          fmc_frame ignored = random_frame(2, 2);
-          fmc_frame first = random_frame(2, 2);
-          ignored.not_before = release_edge + 2;
-          first.not_before = release_edge + 4;
-          send_frame(ignored);
-          send_frame(first);
-        end
-        1: begin
-          fmc_frame ignored = random_frame(12, 12);
-          fmc_frame first = random_frame(3, 3);
-          ignored.not_before = release_edge + 1;
-          first.not_before = release_edge + 13;
-          send_frame(ignored);
-          send_frame(first);
-        end
-        default: begin
-          fmc_frame ignored = random_frame(2, 2);
-          fmc_frame first = random_frame(2, 2);
-          ignored.not_before = release_edge + 3;
-          first.not_before = release_edge + 5;
-          send_frame(ignored);
-          send_frame(first);
-        end
-      endcase
+      begin
+        fmc_frame ignored = random_frame(round == 1 ? 12 : 2, round == 1 ? 12 : 2);
+        fmc_frame first = random_frame(2, 3);
+        int ignored_at [3] = '{2, 1, 3};
+        ignored.not_before = release_edge + ignored_at[round];
+        first.not_before = round == 1 ? release_edge + 13 : release_edge + ignored_at[round] + 2;
+        send_frame(ignored);
+        send_frame(first);
+        wait_tap_idle();
+        if (ignored.accepted || !first.accepted || (round != 1 && first.sof_cycle != core_rise + 2 + round / 2))
+          fail($sformatf("tap frames around the core reset release: sof %0d accepted %b, sof %0d accepted %b, rst_n first high at %0d",
+                         ignored.sof_cycle, ignored.accepted, first.sof_cycle, first.accepted, core_rise));
+      end
       wait_core_ready();
       wait_tap_idle();
       foreach (pending[i])
@@ -432,6 +422,13 @@
     mgmt_hold_edges = 0;
     mgmt_hold = 1;
   endtask
+
+  // A packet whose first word enters `delay` edges after the third edge of mgmt_rst_n high is parsed and taken
+  function automatic void check_first_after_reset(ring_packet packet, int delay);
+    if (packet.header_mgmt != mgmt_rise + 2 + delay || packet.state != PACKET_TAKEN)
+      fail($sformatf("packet at mgmt edge %0d after mgmt_rst_n first high at %0d ended in state %s",
+                     packet.header_mgmt, mgmt_rise, packet.state.name()));
+  endfunction
 
   task automatic test_reset_mgmt();
     bit [63:0] old_entries [$];
@@ -468,6 +465,7 @@
       send_packet(first);
       wait_packet(rest);
       wait_packet(first);
+      check_first_after_reset(first, rest.word.size());
       wait_response(first);
       read_check_now(BASE_WILDCARD + 20'd31);
     end
@@ -491,8 +489,9 @@
       first = read_packet(ADDR_ID);
       first.not_before = release_edge + 4;
       first.expect_outcome = OUTCOME_TAKE;
-      send_packet(first);
+      ring_queue.push_front(first);
       wait_packet(first);
+      check_first_after_reset(first, 0);
       wait_response(first);
       foreach (reads[i])
         wait_packet(reads[i]);
@@ -563,7 +562,14 @@
       read_check_now(BASE_WILDCARD + 20'(28 + offset % 4));
     end
 
-    // Core reset in each cycle around a command FIFO transfer to the action table, which it does not clear
+    // Core reset in each cycle around a command FIFO transfer to the action table, which it does not clear;
+    // the entries are written first because a RAM starts with any content
+    begin
+      bit [63:0] words [$];
+      for (int k = 0; k < 4; k++)
+        words.push_back(action_word(16'(k), 16'(k), 2'd0, 1'b0, 5'd0, 1'b0, 7'd0, 1'b0));
+      set_actions(120, words);
+    end
     for (int offset = 0; offset < 10; offset++) begin
       bit [63:0] words [$];
       ring_packet packet;
@@ -883,8 +889,48 @@
     for (int j = 0; j < 6; j++)
       send_now(exchange_member(8'h01, {16'h6000 + 16'(j), target, initiator}, 1'b0, 16'h0, 2), 2);
     wait_tap_idle();
+    inflight_victims();
+    wait_core(1100);
     tracker_age_sweep();
     write_one(ADDR_AGE_PERIOD, 64'd0);
+  endtask
+
+  // Way 0 emptied and way 1 aged but live: a command fills way 0, and the next command two cycles later
+  // must see that entry as the younger one and replace way 1
+  task automatic inflight_victims();
+    bit [23:0] originator = 24'h0A0B0C;
+    bit [63:0] old_key [8];
+    bit [63:0] aged_key [8];
+    bit [7:0] index [8];
+    put_wildcard(7, {originator, 24'h0}, 6'b111000, 22);
+    confirm(BASE_WILDCARD + 20'd7);
+    for (int j = 0; j < 8; j++) begin
+      bit [63:0] empty [$];
+      index[j] = 8'(16 + 29 * j);
+      empty.push_back(64'h0);
+      write(BASE_TRACKER + 20'(index[j]), empty);
+      write(BASE_TRACKER + 20'd256 + 20'(index[j]), empty);
+    end
+    confirm(BASE_TRACKER + 20'd256 + 20'(index[7]));
+    for (int j = 0; j < 8; j++) begin
+      old_key[j] = key_at_index(index[j], originator, random_id());
+      aged_key[j] = key_at_index(index[j], originator, random_id());
+      send_now(exchange_member(RCTL_COMMAND, old_key[j], 1'b0, 16'h0, 2), 2);
+      send_now(exchange_member(RCTL_COMMAND, aged_key[j], 1'b0, 16'h0, 2), 0);
+    end
+    wait_tap_idle();
+    wait_core(300);
+    for (int j = 0; j < 8; j++) begin
+      bit [63:0] first = key_at_index(index[j], originator, random_id());
+      bit [63:0] second = key_at_index(index[j], originator, random_id());
+      send_now(exchange_member(RCTL_STATUS, old_key[j], 1'b1, 16'h0, 2), 4);
+      send_now(exchange_member(RCTL_COMMAND, first, 1'b0, 16'h0, 2), 0);
+      send_now(exchange_member(RCTL_COMMAND, second, 1'b0, 16'h0, 2), j % 4);
+      send_now(exchange_member(8'h01, first, 1'b1, 16'h0, 2), 0);
+      send_now(exchange_member(8'h01, second, 1'b1, 16'h0, 2), 0);
+      send_now(exchange_member(8'h01, aged_key[j], 1'b1, 16'h0, 2), 0);
+    end
+    wait_tap_idle();
   endtask
 
   // Ages of all 512 entries: a slot left expired is filled again and must start at age 0, a hit must
@@ -924,12 +970,16 @@
 
     // Both ways expire, then way 0 of every index is filled again: way 1 must not come back with it
     wait_core(1100);
-    for (int i = 0; i < 256; i++) begin
-      bit [63:0] third = key_at_index(8'(i), originator, random_id());
+    for (int step = 0; step < 256 + 60; step++) begin
+      if (step < 256) begin
+        bit [63:0] third = key_at_index(8'(step), originator, random_id());
+        send_now(exchange_member(RCTL_COMMAND, third, 1'b0, 16'h0, 2), 0);
+        send_now(exchange_member(8'h01, third, 1'b1, 16'h0, 2), 0);
+      end
+      if (step >= 60)
+        send_now(exchange_member(8'h01, second[1][step - 60], 1'b1, 16'h0, 2), 0);
       while (tap_queue.size() >= 4)
         wait_core(1);
-      send_now(exchange_member(RCTL_COMMAND, third, 1'b0, 16'h0, 2), 0);
-      send_now(exchange_member(8'h01, third, 1'b1, 16'h0, 2), 0);
     end
     wait_tap_idle();
     addresses.delete();
@@ -938,11 +988,6 @@
       addresses.push_back(BASE_TRACKER + 20'd256 + 20'(i));
     end
     read_many(addresses);
-    for (int i = 0; i < 256; i++) begin
-      while (tap_queue.size() >= 4)
-        wait_core(1);
-      send_now(exchange_member(8'h01, second[1][i], 1'b1, 16'h0, 2), 0);
-    end
     wait_core(1100);
     for (int i = 0; i < 256; i++)
       for (int w = 0; w < 2; w++) begin
@@ -958,12 +1003,14 @@
   // 7. Configuration writes that meet lookups
   //--------------------------------------------------------------------------
 
-  bit [23:0] hazard_s [5];
-  bit [23:0] hazard_d [5];
+  bit [23:0] hazard_s [8];
+  bit [23:0] hazard_d [8];
+
+  bit hazard_wildcard_only = 0;
 
   function automatic fmc_frame hazard_frame(int beats);
-    int h = random_range(0, 6);
-    if (h < 5)
+    int h = hazard_wildcard_only ? (chance(50) ? 3 : 6) : random_range(0, 9);
+    if (h < 8)
       return new_frame(8'h22, 8'h01, hazard_d[h], hazard_s[h], 1'b0, 16'(random_word()), 16'(random_word()), beats);
     return random_frame(beats, beats);
   endfunction
@@ -991,16 +1038,22 @@
     rules.push_back(action_word(16'h0, 16'h0, 2'd1, 1'b0, 5'd0, 1'b0, 7'd0, 1'b0));
     rules.push_back(action_word(16'h0, 16'h0, 2'd0, 1'b0, 5'd9, 1'b1, 7'd0, 1'b0));
     set_actions(30, rules);
-    for (int h = 0; h < 5; h++) begin
+    for (int h = 0; h < 8; h++) begin
       hazard_s[h] = random_id();
       hazard_d[h] = random_id();
     end
     hazard_d[3] = {8'h77, hazard_d[3][15:0]};
+    hazard_d[6] = {8'h66, hazard_d[6][15:0]};
+    begin
+      bit [47:0] twin = key_at_hash(1, exact_hash({hazard_s[5], hazard_d[5]}, 1));
+      {hazard_s[7], hazard_d[7]} = twin;
+    end
     put_exact(way[0], {hazard_s[0], hazard_d[0]}, 30);
     put_exact(way[1], {hazard_s[1], hazard_d[1]}, 32);
     put_exact(way[2], {hazard_s[2], hazard_d[2]}, 32);
     put_exact(way[4], {hazard_s[4], hazard_d[4]}, 35);
     put_wildcard(12, {24'h0, 8'h77, 16'h0}, 6'b000100, 33);
+    put_exact(1, {hazard_s[5], hazard_d[5]}, 30);
     confirm(BASE_WILDCARD + 20'd12);
 
     fork
@@ -1018,8 +1071,12 @@
                 action_word(16'h0, 16'h0, 2'd2, 1'b0, 5'd0, 1'b0, 7'd1, 1'b0) :
                 action_word(16'h0, 16'h0, 2'd1, 1'b0, 5'd0, 1'b0, 7'd2, 1'b0));
       wait_core(random_range(50, 200));
-      put_wildcard(12, {24'h0, 8'h77, 16'h0}, 6'b000100, round % 2 == 0 ? 34 : 33);
+      // Key and rule change together, so a torn entry would show as a third outcome
+      put_wildcard(12, {24'h0, round % 2 == 0 ? 8'h66 : 8'h77, 16'h0}, 6'b000100, round % 2 == 0 ? 34 : 33);
       confirm(BASE_WILDCARD + 20'd12);
+      wait_core(random_range(50, 200));
+      write_one(BASE_EXACT + 20'd256 + 20'(exact_hash({hazard_s[5], hazard_d[5]}, 1)),
+                round % 2 == 0 ? exact_word({hazard_s[7], hazard_d[7]}, 7'd31) : exact_word({hazard_s[5], hazard_d[5]}, 7'd30));
       wait_core(random_range(50, 200));
       set_policer(9, round % 2 == 0 ? 20000 : 0, round % 2 == 0 ? 65535 : 0);
     end
@@ -1048,6 +1105,15 @@
       end
       read_many(addresses);
     end
+
+    // Wildcard entry 12 flips between two domains many times under traffic of both
+    hazard_wildcard_only = 1;
+    for (int flip = 0; flip < 16; flip++) begin
+      wait_core(random_range(5, 40));
+      put_wildcard(12, {24'h0, flip % 2 == 0 ? 8'h66 : 8'h77, 16'h0}, 6'b000100, flip % 2 == 0 ? 34 : 33);
+      confirm(BASE_WILDCARD + 20'd12);
+    end
+    hazard_wildcard_only = 0;
 
     // A write followed by no other packet still reaches its table; 256 cycles is our bound for that
     begin
@@ -1213,6 +1279,42 @@
       packet.expect_outcome = OUTCOME_REFUSE;
       packet.stop_at_refusal = 1;
       run_packet(packet, 0);
+    end
+
+    // Malformed packets are refused; a taken write with another number of words than its count is dropped
+    begin
+      ring_packet bad [$];
+      words.delete();
+      words.push_back(wildcard_word(48'h0A0A0A0A0A0A, 6'h3F, 7'd2) & ~(64'd1 << 63));
+      for (int count = 0; count < 8; count += 5) begin
+        packet = write_packet(BASE_WILDCARD + 20'd23, words);
+        packet.word[0][42:40] = 3'(count);
+        bad.push_back(packet);
+      end
+      packet = new();
+      packet.word.push_back(header_word(BASE_WILDCARD + 20'd23, 4'd1, 2, 8'h51));
+      bad.push_back(packet);
+      packet = read_packet(ADDR_ID);
+      packet.word[0][42:40] = 3'd1;
+      bad.push_back(packet);
+      packet = read_packet(ADDR_ID);
+      packet.word.push_back(64'h0);
+      bad.push_back(packet);
+      foreach (bad[i]) begin
+        bad[i].expect_outcome = OUTCOME_REFUSE;
+        bad[i].stop_at_refusal = 1;
+        run_packet(bad[i], 0);
+      end
+      words.push_back(words[0] ^ 64'hFF);
+      words.push_back(words[0] ^ 64'hFF00);
+      packet = write_packet(BASE_WILDCARD + 20'd23, words);
+      packet.word[0][42:40] = 3'd2;
+      run_packet(packet, 0);
+      packet = write_packet(BASE_WILDCARD + 20'd23, words);
+      packet.word[0][42:40] = 3'd4;
+      run_packet(packet, 0);
+      read_check_now(BASE_WILDCARD + 20'd23);
+      read_check_now(BASE_WILDCARD + 20'd24);
     end
 
     // Broadcasts, including one an earlier unit refused
@@ -1381,6 +1483,20 @@
     wait_tap_idle();
     mir_ready_percent = 100;
     read_many(levels);
+
+    // Each bucket refilled to its burst by a write and then drained, before any other bucket is written
+    for (int b = 0; b < 32; b++) begin
+      words.delete();
+      words.push_back(64'(160 + 37 * b));
+      write(BASE_POLICER + 20'(2 * b + 1), words);
+      confirm(BASE_POLICER + 20'(2 * b + 1));
+      for (int i = 0; i < 16; i++) begin
+        while (tap_queue.size() >= 4)
+          wait_core(1);
+        send_frame(new_frame(8'h22, 8'h01, d_id[b], s_id[b], 1'b0, 16'(i), 16'h0, 3));
+      end
+      wait_tap_idle();
+    end
   endtask
 
   task automatic test_policer();
@@ -1493,10 +1609,10 @@
       wait_response(reads[i]);
     wait_mgmt(50);
 
-    // Sixteen entries less the four kept for responses
+    // Sixteen entries less the four kept for responses, less one that the synchronizer may hide
     if (debug)
       $display("DEBUG %0d tracker events held before the first drop", events_before_drop);
-    if (events_before_drop < 12)
+    if (events_before_drop < 11)
       fail($sformatf("only %0d tracker events were held before the first was dropped", events_before_drop));
 
     // Status frames delete with the drain toggling
