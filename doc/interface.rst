@@ -228,7 +228,7 @@ An entry hits when it is valid and its key equals the frame's flow key. If more 
 Wildcard table
 ~~~~~~~~~~~~~~
 
-The wildcard table has ``WC_ENTRIES`` entries (32 in this revision) held in flip-flops.
+The wildcard table has ``WC_ENTRIES`` entries (20 in this revision) held in flip-flops.
 
 .. list-table:: Wildcard entry
    :header-rows: 1

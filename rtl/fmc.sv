@@ -1,6 +1,6 @@
 // Flow mirror and capture unit, top level
 module fmc #(
-  parameter int WC_ENTRIES = 32
+  parameter int WC_ENTRIES = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,

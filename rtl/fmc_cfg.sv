@@ -4,7 +4,7 @@
 // while ID, CONTROL, AGE_PERIOD, CAPTURE_STATUS, the counters and unmapped
 // addresses are answered here. Every read ends with a response to the drain.
 module fmc_cfg #(
-  parameter int WC_ENTRIES = 32
+  parameter int WC_ENTRIES = 20
 ) (
   input  logic         clk,
   input  logic         rst,

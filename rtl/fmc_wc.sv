@@ -4,7 +4,7 @@
 // entry and its rule. Each entry sits behind its own clock gate, which opens
 // only for a configuration write or during reset.
 module fmc_wc #(
-  parameter int WC_ENTRIES = 32
+  parameter int WC_ENTRIES = 20
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,7 +1,7 @@
 // Reference model of the FMC unit, written from the interface specification
 package fmc_model_pkg;
 
-  localparam int WC_ENTRIES = 32;
+  localparam int WC_ENTRIES = 20;
   localparam int MAX_BEATS = 68;
   localparam int RING_BEATS = 1024;
   localparam int STAGING_BEATS = 16;

@@ -360,7 +360,7 @@
       begin
         bit [63:0] words [$];
         words.push_back(wildcard_word(48'(random_long()), 6'h3F, 7'd5) & ~(64'd1 << 63));
-        pending.push_back(write_packet(BASE_WILDCARD + 20'd30, words));
+        pending.push_back(write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 2), words));
         send_packet(pending[$]);
       end
       for (int i = 0; i < 3000 && drain_open == null; i++)
@@ -446,10 +446,10 @@
       longint release_edge;
       for (int i = 0; i < 4; i++)
         words.push_back(wildcard_word(48'(random_long()), 6'(random_word()), 7'd5) & ~(64'd1 << 63));
-      cut = write_packet(BASE_WILDCARD + 20'd28, words);
+      cut = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 4), words);
       rest.raw = 1;
       rest.word.push_back(words[2]);
-      rest.word.push_back(header_word(BASE_WILDCARD + 20'd28, 4'd1, 4, 8'hEE));
+      rest.word.push_back(header_word(BASE_WILDCARD + 20'(WC_ENTRIES - 4), 4'd1, 4, 8'hEE));
       rest.word.push_back(words[3]);
       wait_core(random_range(100, 400));
       send_packet(cut);
@@ -459,7 +459,7 @@
       wait (mgmt_hold == 0);
       release_edge = mgmt_cycle;
       rest.not_before = release_edge + 4;
-      first = read_packet(BASE_WILDCARD + 20'd28);
+      first = read_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 4));
       first.expect_outcome = OUTCOME_TAKE;
       send_packet(rest);
       send_packet(first);
@@ -467,7 +467,7 @@
       wait_packet(first);
       check_first_after_reset(first, rest.word.size());
       wait_response(first);
-      read_check_now(BASE_WILDCARD + 20'd31);
+      read_check_now(BASE_WILDCARD + 20'(WC_ENTRIES - 1));
     end
 
     // Management reset while a capture record is on the drain, with reads outstanding
@@ -508,7 +508,7 @@
     bit [63:0] rules [$];
     rules.push_back(action_word(16'h0, 16'h0, 2'd1, 1'b0, 5'd0, 1'b0, 7'd0, 1'b0));
     set_actions(40, rules);
-    put_wildcard(31, 48'h0, 6'h00, 40);
+    put_wildcard(WC_ENTRIES - 1, 48'h0, 6'h00, 40);
     set_control(4'b1001);
   endtask
 
@@ -1137,8 +1137,8 @@
     rules.push_back(action_word(16'h0, 16'h0, 2'd2, 1'b0, 5'd0, 1'b0, 7'd3, 1'b0));
     set_actions(40, rules);
     put_wildcard(0, {24'h0, WILDCARD_DOMAIN, 16'h0}, 6'b000100, 41);
-    put_wildcard(31, 48'h0, 6'h00, 40);
-    confirm(BASE_WILDCARD + 20'd31);
+    put_wildcard(WC_ENTRIES - 1, 48'h0, 6'h00, 40);
+    confirm(BASE_WILDCARD + 20'(WC_ENTRIES - 1));
     set_control(4'b0010);
 
     mir_ready_percent = 100;
@@ -1258,17 +1258,17 @@
     words.delete();
     words.push_back(wildcard_word(48'h123456789ABC, 6'h3F, 7'd3));
     for (int hops = 1; hops < 4; hops++) begin
-      packet = write_packet(BASE_WILDCARD + 20'd20, words);
+      packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 12), words);
       packet.word[0][63:56] = hops == 3 ? 8'hFF : 8'(hops);
       expect_forwarded(packet);
     end
-    packet = write_packet(BASE_WILDCARD + 20'd20, words);
+    packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 12), words);
     packet.word[0][54] = 1'b1;
     expect_forwarded(packet);
     packet = read_packet(ADDR_ID);
     packet.word[0][53] = 1'b1;
     expect_forwarded(packet);
-    read_check_now(BASE_WILDCARD + 20'd20);
+    read_check_now(BASE_WILDCARD + 20'(WC_ENTRIES - 12));
 
     // Commands other than write and read are refused
     for (int command = 0; command < 16; command += 3) begin
@@ -1287,12 +1287,12 @@
       words.delete();
       words.push_back(wildcard_word(48'h0A0A0A0A0A0A, 6'h3F, 7'd2) & ~(64'd1 << 63));
       for (int count = 0; count < 8; count += 5) begin
-        packet = write_packet(BASE_WILDCARD + 20'd23, words);
+        packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 9), words);
         packet.word[0][42:40] = 3'(count);
         bad.push_back(packet);
       end
       packet = new();
-      packet.word.push_back(header_word(BASE_WILDCARD + 20'd23, 4'd1, 2, 8'h51));
+      packet.word.push_back(header_word(BASE_WILDCARD + 20'(WC_ENTRIES - 9), 4'd1, 2, 8'h51));
       bad.push_back(packet);
       packet = read_packet(ADDR_ID);
       packet.word[0][42:40] = 3'd1;
@@ -1307,32 +1307,32 @@
       end
       words.push_back(words[0] ^ 64'hFF);
       words.push_back(words[0] ^ 64'hFF00);
-      packet = write_packet(BASE_WILDCARD + 20'd23, words);
+      packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 9), words);
       packet.word[0][42:40] = 3'd2;
       run_packet(packet, 0);
-      packet = write_packet(BASE_WILDCARD + 20'd23, words);
+      packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 9), words);
       packet.word[0][42:40] = 3'd4;
       run_packet(packet, 0);
-      read_check_now(BASE_WILDCARD + 20'd23);
-      read_check_now(BASE_WILDCARD + 20'd24);
+      read_check_now(BASE_WILDCARD + 20'(WC_ENTRIES - 9));
+      read_check_now(BASE_WILDCARD + 20'(WC_ENTRIES - 8));
     end
 
     // Broadcasts, including one an earlier unit refused
     words.delete();
     words.push_back(wildcard_word(48'h0000_0000_0000, 6'h00, 7'd5) & ~(64'd1 << 63));
     words.push_back(wildcard_word(48'hFFFF_FFFF_FFFF, 6'h21, 7'd6) & ~(64'd1 << 63));
-    packet = write_packet(BASE_WILDCARD + 20'd21, words);
+    packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 11), words);
     packet.word[0][55] = 1'b1;
     packet.word[0][63:56] = 8'd7;
     packet.expect_outcome = OUTCOME_TAKE;
     run_packet(packet, 0);
     words[1] = words[1] ^ 64'h0000_00FF_0000_0000;
-    packet = write_packet(BASE_WILDCARD + 20'd21, words);
+    packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 11), words);
     packet.word[0][55] = 1'b1;
     packet.word[0][53] = 1'b1;
     packet.expect_outcome = OUTCOME_TAKE;
     run_packet(packet, 0);
-    packet = read_packet(BASE_WILDCARD + 20'd22);
+    packet = read_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 10));
     packet.word[0][55] = 1'b1;
     packet.word[0][63:56] = 8'd11;
     packet.expect_outcome = OUTCOME_TAKE;
@@ -1413,7 +1413,7 @@
     words.delete();
     for (int k = 0; k < 4; k++)
       words.push_back(wildcard_word(48'(random_long()), 6'h15, 7'd9) & ~(64'd1 << 63));
-    packet = write_packet(BASE_WILDCARD + 20'd24, words);
+    packet = write_packet(BASE_WILDCARD + 20'(WC_ENTRIES - 8), words);
     send_packet(packet);
     while (!(ring_current_sampled == packet && ring_index_sampled == 2))
       @(posedge mgmt_clk);
@@ -1649,8 +1649,15 @@
       bit [63:0] value [9];
       line_number++;
       command = "";
-      fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3],
-                       value[4], value[5], value[6], value[7], value[8]);
+      // $sscanf gives -1 on a short line in this simulator, so the fields are counted by hand
+      void'($sscanf(line, "%s %h %h %h %h %h %h %h %h %h", command, value[0], value[1], value[2], value[3],
+                    value[4], value[5], value[6], value[7], value[8]));
+      fields = 0;
+      for (int i = 0; i < line.len(); i++)
+        if (!(line[i] inside {" ", "\t", "\n", "\r"}) && (i == 0 || line[i - 1] inside {" ", "\t"}))
+          fields++;
+      if (fields > 10)
+        fields = 10;
       if (fields <= 0 || command.len() == 0 || command.substr(0, 0) == "#")
         continue;
       case (command)

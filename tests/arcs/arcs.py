@@ -54,6 +54,7 @@ BASE_EXACT = 0x10000
 BASE_TRACKER = 0x20000
 BASE_ACTION = 0x30000
 BASE_WILDCARD = 0x40000
+WC_ENTRIES = 20
 BASE_POLICER = 0x50000
 
 
@@ -567,7 +568,7 @@ class TestWriter:
             return BASE_ACTION + rule, word & (1 << 49) - 1
         if region == 'wildcard':
             word = 1 << 63 | RULE_PLAIN << 54 | 0x3F << 48 | unused_key
-            return BASE_WILDCARD + generator.randint(0, 31), word
+            return BASE_WILDCARD + generator.randint(0, WC_ENTRIES - 1), word
         if region == 'policer settings':
             return BASE_POLICER + 2 * generator.randint(16, 31), word & 0xFFFFFFFFFF
         if region == 'policer level':
@@ -588,7 +589,7 @@ class TestWriter:
         if region == 'action':
             return BASE_ACTION + generator.choice(sorted(self.written_rules))
         if region == 'wildcard':
-            return BASE_WILDCARD + generator.randint(0, 31)
+            return BASE_WILDCARD + generator.randint(0, WC_ENTRIES - 1)
         if region == 'policer settings':
             return BASE_POLICER + 2 * generator.randint(0, 31)
         if region == 'policer level':
