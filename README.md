@@ -1,0 +1,51 @@
+# FMC: flow mirror and capture unit
+
+The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64GFC Fibre Channel switch, and the chip carries twelve of them. It watches every beat of the 256-bit frame tap without stalling it, looks each frame up in an exchange tracker, a 4-way exact-match table and a wildcard table, and returns a 16-bit verdict ten cycles after the frame's first beat. Frames that a rule selects are policed, cut to the rule's length and copied, behind a timestamp beat, into a 32 KB capture ring or onto a 256-bit mirror egress. Configuration arrives as packets on the management ring, and the capture ring drains through a 128-bit AXI4-Stream port. The block is hardened flat in ASAP7 at 1.06 GHz, with 17 SRAM macros.
+
+![Placed FMC, north up: lookup cluster south-west, capture ring north-east, mirror buffer south-east](doc/images/fmc_placed.png)
+
+## Status
+
+The design is **not signed off**. The RTL, the reference model and the testbench are complete, and the block is placed on its floorplan with timing met under ideal clocks. Scan stitching, the clock trees, routing, GDS and the full sign-off run are the next work, and the next stepping's ECO has not started.
+
+| Target (the specification's) | Bar | Measured | Run, commit |
+|---|---|---|---|
+| verdict latency | at most 11 cycles | 10 cycles | `signoff --only bench`, test=workload, FIGURE_COMMIT |
+| sustained throughput | 1 beat per cycle, 1 lookup per 2 cycles | 1000 beats and 500 lookups per 1000 cycles | same |
+| cells | about 49,000 | 66,036 at synthesis (WC_ENTRIES = 20), 77,003 placed | `make synth`, `make place`, FIGURE_COMMIT |
+| utilization at the floorplan | 52% | 51.9%, core 207.1 x 290.3 um | `make floorplan`, FIGURE_COMMIT |
+| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | +9.9 ps and +544.5 ps placed, ideal clocks | `make place`, FIGURE_COMMIT |
+| hold slack, SS and FF | no negative slack | not yet measured (no clock tree) | |
+| SLVT share | at most 28% of cells | 0.3% placed | `make place`, FIGURE_COMMIT |
+| max transition | 150 ps data, 80 ps clock | not yet measured on a routed design | |
+| hold buffers | under 10% of cell area | not yet measured | |
+| static IR drop | 2.5% per rail | not yet measured | |
+| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants`, FIGURE_COMMIT |
+| RTL coverage | 90% lines and branches (from RTL freeze) | 99.0% lines, 98.7% branches | `signoff --only coverage` |
+| next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started | |
+
+Figures from the placed design rest on the fakerams' typical-only timing views, derated by 10%, so they are estimates. Open items are listed with their figures in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts. It also uses Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`, read where it lies.
+
+## Test command
+
+    make ci
+
+This runs `signoff run signoff/fmc.toml --only lock,design,bench,mutants`, the flow through placement with its own floorplan and scan-target check, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top module `fmc` |
+| `tb/` | reference model, testbench, macro and clock gate models |
+| `tests/` | test inputs the project writes (`tests/cases/`) and the arc-covering test generator |
+| `flow/` | synthesis, floorplan, power grid, placement and check scripts, and the SDC of each mode |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | the plan, the interface specification and the review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+The build goes to `build/`, and `make place` rebuilds every stage whose inputs changed.
