@@ -1150,6 +1150,15 @@
     mir_ready_percent = 90;
     send_frames(80, 2, 5, 6);
     wait_tap_idle();
+
+    // Egress held off until the buffer and staging are full, so a frame admitted beyond the room loses beats
+    mir_ready_percent = 0;
+    send_frames(40, 8, 20, 0);
+    wait_tap_idle();
+    wait_core(50);
+    mir_ready_percent = 100;
+    send_frames(40, 8, 20, 0);
+    wait_tap_idle();
     mir_ready_percent = 100;
     set_control(4'b0000);
     send_frames(20, 2, 4, 2);
@@ -1168,34 +1177,39 @@
 
   // Every wildcard entry and every compared byte, hit and missed by one byte
   task automatic wildcard_sweep();
-    bit [47:0] key [32];
-    bit [5:0] mask [32];
+    bit [47:0] key [WC_ENTRIES];
+    bit [5:0] mask [WC_ENTRIES];
     bit [63:0] words [$];
     bit [19:0] addresses [$];
-    for (int i = 0; i < 32; i++) begin
-      key[i] = {random_id(), random_id()};
-      mask[i] = i < 24 ? 6'h3F : (i == 31 ? 6'h00 : 6'(random_range(1, 62)));
-    end
-    for (int i = 0; i < 32; i += 4) begin
-      words.delete();
-      for (int k = 0; k < 4; k++)
-        words.push_back(wildcard_word(key[i + k], mask[i + k], 7'(1 + (i + k) % 12)));
-      write(BASE_WILDCARD + 20'(i), words);
-    end
-    for (int i = 0; i < 32; i++)
-      addresses.push_back(BASE_WILDCARD + 20'(i));
-    read_many(addresses);
-    for (int i = 0; i < 32; i++) begin
-      send_frame(new_frame(8'h22, 8'h01, key[i][23:0], key[i][47:24], 1'b0, 16'(i), 16'h0, 2));
-      for (int k = 0; k < 6; k++) begin
-        bit [47:0] near = key[i];
-        near[8*k +: 8] ^= 8'(random_range(1, 255));
-        while (tap_queue.size() >= 4)
-          wait_core(1);
-        send_frame(new_frame(8'h22, 8'h01, near[23:0], near[47:24], 1'b0, 16'(k), 16'h0, 2));
+
+    // The second pass complements every key, so that each compared bit hits once at 0 and once at 1
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < WC_ENTRIES; i++) begin
+        key[i] = pass == 0 ? {random_id(), random_id()} : ~key[i];
+        mask[i] = i < WC_ENTRIES - 8 ? 6'h3F : (i == WC_ENTRIES - 1 ? 6'h00 : 6'(random_range(1, 62)));
       end
+      for (int i = 0; i < WC_ENTRIES; i += 4) begin
+        words.delete();
+        for (int k = 0; k < 4 && i + k < WC_ENTRIES; k++)
+          words.push_back(wildcard_word(key[i + k], mask[i + k], 7'(1 + (i + k) % 12)));
+        write(BASE_WILDCARD + 20'(i), words);
+      end
+      addresses.delete();
+      for (int i = 0; i < WC_ENTRIES; i++)
+        addresses.push_back(BASE_WILDCARD + 20'(i));
+      read_many(addresses);
+      for (int i = 0; i < WC_ENTRIES; i++) begin
+        send_frame(new_frame(8'h22, 8'h01, key[i][23:0], key[i][47:24], 1'b0, 16'(i), 16'h0, 2));
+        for (int k = 0; k < 6; k++) begin
+          bit [47:0] near = key[i];
+          near[8*k +: 8] ^= 8'(random_range(1, 255));
+          while (tap_queue.size() >= 4)
+            wait_core(1);
+          send_frame(new_frame(8'h22, 8'h01, near[23:0], near[47:24], 1'b0, 16'(k), 16'h0, 2));
+        end
+      end
+      wait_tap_idle();
     end
-    wait_tap_idle();
   endtask
 
   // Keys in every way, one key in two ways, and an entry that is not valid
