@@ -1159,6 +1159,26 @@
     mir_ready_percent = 100;
     send_frames(40, 8, 20, 0);
     wait_tap_idle();
+
+    // Egress held off with gaps long enough for staging to empty into the buffer. Nothing leaves, so the room at
+    // each first beat is exact: a ten-beat frame without truncation needs 71 beats of room and takes 12 slots
+    // (timestamp, data and the padding slot), so exactly seven of them are admitted from an empty buffer.
+    settle();
+    begin
+      int mirrored_before = checked_mirrored;
+      mir_ready_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        fmc_frame frame = new_frame(8'h22, 8'h01, {~WILDCARD_DOMAIN, 16'(random_word())}, random_id(), 1'b0,
+                                    16'(i), 16'h0, 10);
+        frame.gap_before = 40;
+        send_frame(frame);
+      end
+      wait_tap_idle();
+      wait_core(100);
+      settle();
+      if (checked_mirrored - mirrored_before != 7)
+        fail($sformatf("egress held off: %0d of 12 ten-beat frames mirrored, expected 7", checked_mirrored - mirrored_before));
+    end
     mir_ready_percent = 100;
     set_control(4'b0000);
     send_frames(20, 2, 4, 2);
