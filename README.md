@@ -10,18 +10,18 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 
 | Target (the specification's) | Bar | Measured | Run, commit |
 |---|---|---|---|
-| verdict latency | at most 11 cycles | 10 cycles | `signoff --only bench`, test=workload, FIGURE_COMMIT |
-| sustained throughput | 1 beat per cycle, 1 lookup per 2 cycles | 1000 beats and 500 lookups per 1000 cycles | same |
-| cells | about 49,000 | 66,036 at synthesis (WC_ENTRIES = 20), 77,003 placed | `make synth`, `make place`, FIGURE_COMMIT |
-| utilization at the floorplan | 52% | 51.9%, core 207.1 x 290.3 um | `make floorplan`, FIGURE_COMMIT |
-| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | +9.9 ps and +544.5 ps placed, ideal clocks | `make place`, FIGURE_COMMIT |
+| verdict latency | at most 11 cycles | 10 cycles | `make ci` on a clean clone of 77c7352, test=workload |
+| sustained throughput | 1 beat per cycle, 1 lookup per 2 cycles | 1000 beats and 500 lookups per 1000 cycles | same run |
+| cells | about 49,000 | 66,036 at synthesis with WC_ENTRIES = 20 (68,129 at 32), 77,008 placed | `make ci` on 77c7352 |
+| utilization at the floorplan | 52% | 51.9%, core 207.1 x 290.3 um | `make ci` on 77c7352 |
+| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | +10.6 ps and +521.3 ps placed, ideal clocks, TNS 0 | `make ci` on 77c7352 |
 | hold slack, SS and FF | no negative slack | not yet measured (no clock tree) | |
-| SLVT share | at most 28% of cells | 0.3% placed | `make place`, FIGURE_COMMIT |
+| SLVT share | at most 28% of cells | 0.2% placed | `make ci` on 77c7352 |
 | max transition | 150 ps data, 80 ps clock | not yet measured on a routed design | |
 | hold buffers | under 10% of cell area | not yet measured | |
 | static IR drop | 2.5% per rail | not yet measured | |
-| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | `signoff --only mutants`, FIGURE_COMMIT |
-| RTL coverage | 90% lines and branches (from RTL freeze) | 99.0% lines, 98.7% branches | `signoff --only coverage` |
+| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at WC_ENTRIES = 32; 28 of 30 and 20 of 20 in the CI draw at 20, both survivors since caught by new tests | `signoff --only mutants` in `make ci`, runs/2026-12-25-mutants.rst |
+| RTL coverage | 90% lines and branches (from RTL freeze) | 99.0% lines, 98.7% branches, at WC_ENTRIES = 32 | `signoff --only coverage` |
 | next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started | |
 
 Figures from the placed design rest on the fakerams' typical-only timing views, derated by 10%, so they are estimates. Open items are listed with their figures in `signoff/pending`.
@@ -34,7 +34,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
     make ci
 
-This runs `signoff run signoff/fmc.toml --only lock,design,bench,mutants`, the flow through placement with its own floorplan and scan-target check, and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
+This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,mutants`. `.ci/run` installs what it needs and calls it. On a clean clone it took 16 minutes at four threads.
 
 ## Layout of the repository
 
