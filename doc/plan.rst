@@ -488,7 +488,7 @@ The outline is a rectangle of about 1.4 to 1, long side north to south, sized fo
    width     = sqrt(53,697 / 1.4) = 195.8 um
    height    = 1.4 x 195.8        = 274.2 um
 
-The standard-cell area ``A_cells`` of 9,000 um2 is the plan's estimate for about 49,000 cells. It stands until the trial synthesis run (recorded in runs) gives the real figure, and the floorplan script computes the outline from the netlist by the formula above. The outline is frozen at RTL freeze. At this estimate the macros take 35% of the core and the standard cells 17%, so the cells fill about a quarter of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
+The standard-cell area ``A_cells`` of 9,000 um2 is the plan's estimate for about 49,000 cells. It stands until the trial synthesis run (recorded in runs) gives the real figure, and the floorplan script computes the outline from the netlist by the formula above. The outline is frozen at RTL freeze. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and the floorplan script sizes the core on the latter: 207.1 by 290.3 um (die 211.5 by 294.6 um) at 51.9%. That outline stands until RTL freeze. At this estimate the macros take 35% of the core and the standard cells 17%, so the cells fill about a quarter of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
 
 Regions
 ~~~~~~~
