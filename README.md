@@ -21,7 +21,7 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 | hold buffers | under 10% of cell area | not yet measured | |
 | static IR drop | 2.5% per rail | not yet measured | |
 | testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at WC_ENTRIES = 32; 28 of 30 and 20 of 20 in the CI draw at 20, both survivors since caught by new tests | `signoff --only mutants` in `make ci`, runs/2026-12-25-mutants.rst |
-| RTL coverage | 90% lines and branches (from RTL freeze) | 99.0% lines, 98.7% branches, at WC_ENTRIES = 32 | `signoff --only coverage` |
+| RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | `signoff --only lock,design,bench,coverage` at 7f4b7d1 |
 | next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started | |
 
 Figures from the placed design rest on the fakerams' typical-only timing views, derated by 10%, so they are estimates. Open items are listed with their figures in `signoff/pending`.
