@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci
+.PHONY: synth floorplan pdn place check check-floorplan early ci scan cts route final check-clock
 
 synth:
 	$(call stage,synth,$(RTL) flow/fmc/synth.tcl $(SETUP),yosys -c flow/fmc/synth.tcl,$(BUILD)/synth.v)
@@ -61,3 +61,24 @@ check: check-floorplan early
 
 ci: check
 	signoff run signoff/fmc.toml --only lock,design,bench,mutants --out build/signoff/fmc.ci -j $(THREADS)
+
+# Back end: scan chains, clock trees, routing and GDS
+scan: place
+	$(call stage,scan,$(BUILD)/place.odb flow/fmc/scan.tcl $(SETUP),$(OPENROAD) flow/fmc/scan.tcl)
+
+cts: scan
+	$(call stage,cts,$(BUILD)/scan.odb flow/fmc/clock.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/clock.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb flow/fmc/route.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/route.tcl)
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
+CELL_GDS := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+final: route
+	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+check-clock: route
+	$(OPENROAD) flow/check_clock_slew.tcl
+	$(OPENROAD) flow/check_clock_offset.tcl

@@ -56,3 +56,53 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - not yet
      - 13,426
      - 2026-12-25-placement
+   * - 2026-12-25
+     - scan chains by location, 16 + 2
+     - scan
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-25-scan-chains
+   * - 2026-12-25
+     - first clock tree, SRAM clocks on their own
+     - clock tree
+     - -49.7 / not recorded
+     - not recorded
+     - -75.9 ps at FF (1,716 failing)
+     -
+     -
+     - 10,090 hold buffers
+     - 2026-12-25-clock-tree
+   * - 2026-12-25
+     - upper tree segments buffered every 60 um, two hold rounds
+     - clock tree
+     - -27.7 (11 failing) / +452
+     - not recorded
+     - -0.4 ps at FF (1 failing)
+     -
+     -
+     - 15,397 hold buffers (7.3%)
+     - 2026-12-25-clock-tree
+   * - 2026-12-25
+     - layer adjustment 0.25
+     - global route
+     - -255.4 / not recorded
+     - not recorded
+     -
+     - 0 (41 extra rounds)
+     -
+     -
+     - 2026-12-25-global-route
+   * - 2026-12-25
+     - layer adjustment 0.15, repair on the global routes
+     - detailed route, stopped in its first pass
+     - -56.7 / not recorded
+     - not recorded
+     - -12.4 ps at FF
+     - 0 (7 extra rounds)
+     - not reached
+     -
+     - 2026-12-25-global-route
