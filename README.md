@@ -43,9 +43,9 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `rtl/` | SystemVerilog, one module per file; top module `fmc` |
 | `tb/` | reference model, testbench, macro and clock gate models |
 | `tests/` | test inputs the project writes (`tests/cases/`) and the arc-covering test generator |
-| `flow/` | synthesis, floorplan, power grid, placement and check scripts, and the SDC of each mode |
+| `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree and routing scripts, the project's own checks, and the SDC of each mode |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | the plan, the interface specification and the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The build goes to `build/`, and `make place` rebuilds every stage whose inputs changed.
+The build goes to `build/`, and each target (`make place`, `make route`, `make final`) rebuilds every stage whose inputs changed.
