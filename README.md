@@ -15,10 +15,10 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 | cells | about 49,000 | 66,036 at synthesis with WC_ENTRIES = 20 (68,129 at 32), 77,008 placed | `make ci` on 77c7352 |
 | utilization at the floorplan | 52% | 51.9%, core 207.1 x 290.3 um | `make ci` on 77c7352 |
 | setup slack, clk and mgmt_clk, SS with OCV | no negative slack | +10.6 ps and +521.3 ps placed, ideal clocks, TNS 0 | `make ci` on 77c7352 |
-| hold slack, SS and FF | no negative slack | -0.4 ps at FF (1 endpoint) after the first clock tree, before routing | `make cts` trial, run record of the clock tree |
+| hold slack, SS and FF | no negative slack | -0.4 ps at FF (1 endpoint) after the first clock tree, before routing | `make cts` trial, run record "Clock trees, SRAM clock offset and post-tree repair" |
 | SLVT share | at most 28% of cells | 0.2% placed | `make ci` on 77c7352 |
 | max transition | 150 ps data, 80 ps clock | clock: 81 pins over 80 ps (worst 207.6 ps) after the first clock tree; data not yet measured on a routed design | `flow/check_clock_slew.tcl` on the trial tree |
-| hold buffers | under 10% of cell area | 7.3% after the first clock tree, before routing | run record of the clock tree |
+| hold buffers | under 10% of cell area | 7.3% after the first clock tree, before routing | run record "Clock trees, SRAM clock offset and post-tree repair" |
 | static IR drop | 2.5% per rail | not yet measured | |
 | testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at WC_ENTRIES = 32; 28 of 30 and 20 of 20 in the CI draw at 20, both survivors since caught by new tests | `signoff --only mutants` in `make ci`, run record "Mutant draws on the bench" |
 | RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | `signoff --only lock,design,bench,coverage` at 7f4b7d1 |
