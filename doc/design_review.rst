@@ -88,7 +88,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - medium
      - The base repairs ``shift`` hold to 10 ps of uncertainty, and the SRAM clock offset is at least 40 ps at FF.
      - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty, neither run yet
-     - open
+     - open: on the first clock tree the SRAM clocks lead by at least 46.7 ps at FF, but 954 endpoints fail hold at FF at 10 ps of uncertainty (placement parasitics); the routed base has not been timed
    * - S1
      - After one unit's management reset, the next packet can configure the wrong unit, because the node passes a whole packet unparsed. If unit 2 leaves reset between packets, the next write for unit 2 arrives with hop count 0, passes unparsed, and unit 3 takes it as its own.
      - high
