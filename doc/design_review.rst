@@ -87,7 +87,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - The next stepping's hold fixes exceed the 3% limit. About 12,700 scan links repaired only to 5 ps reopen by about 2,000 at 10 ps. A 40 ps SRAM clock offset set at SS is 23 ps at FF, which gives about -3 ps of hold at 10 ps uncertainty.
      - medium
      - The base repairs ``shift`` hold to 10 ps of uncertainty, and the SRAM clock offset is at least 40 ps at FF.
-     - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty, neither run yet
+     - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty
      - open: on the first clock tree the SRAM clocks lead by at least 46.7 ps at FF, but 954 endpoints fail hold at FF at 10 ps of uncertainty (placement parasitics); the routed base has not been timed
    * - S1
      - After one unit's management reset, the next packet can configure the wrong unit, because the node passes a whole packet unparsed. If unit 2 leaves reset between packets, the next write for unit 2 arrives with hop count 0, passes unparsed, and unit 3 takes it as its own.
