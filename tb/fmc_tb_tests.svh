@@ -1202,7 +1202,8 @@
     bit [63:0] words [$];
     bit [19:0] addresses [$];
 
-    // The second pass complements every key, so that each compared bit hits once at 0 and once at 1
+    // The second pass complements every key, so that each compared bit hits once at 0 and once at 1.
+    // The catch-all entry's rule differs from every other entry's, so a near miss can never look like a hit.
     for (int pass = 0; pass < 2; pass++) begin
       for (int i = 0; i < WC_ENTRIES; i++) begin
         key[i] = pass == 0 ? {random_id(), random_id()} : ~key[i];
@@ -1211,7 +1212,7 @@
       for (int i = 0; i < WC_ENTRIES; i += 4) begin
         words.delete();
         for (int k = 0; k < 4 && i + k < WC_ENTRIES; k++)
-          words.push_back(wildcard_word(key[i + k], mask[i + k], 7'(1 + (i + k) % 12)));
+          words.push_back(wildcard_word(key[i + k], mask[i + k], i + k == WC_ENTRIES - 1 ? 7'd12 : 7'(1 + (i + k) % 11)));
         write(BASE_WILDCARD + 20'(i), words);
       end
       addresses.delete();
