@@ -34,3 +34,12 @@ Both survivors were rebuilt by hand as copies of the RTL under ``build/`` and ru
      - ``test=mirror_full`` fails: ``egress held off: 4 of 12 ten-beat frames mirrored, expected 7``
 
 The hand-made wildcard mutant sticks the bit for every entry, while signoff's may touch one entry only, so the sweep's two polarities are what covers signoff's form. All twelve runs pass on the design. The draw in CI is repeated on every landing and its result is in the CI log.
+
+A second clean-clone run of ``.ci/run`` on the new bench (14 min 52 s in all, mutants 213 s) caught 29 of 30 and left one survivor:
+
+::
+
+   survivor 6 (all): rtl/fmc_wc.sv:130: 'entry_key[i][8*k +: 8] != hdr_flow_key[8*k +: 8]' stuck at 0,
+     in the logic of u_wc.entry_match
+
+The sweep gave entry ``i`` the rule ``1 + i % 12``, so the catch-all entry (19) had the same rule as entry 7, and a near miss of entry 7 that fell through to the catch-all gave the same verdict as a wrong hit. The sweep entries now take rules 1 to 11 and the catch-all rule 12, so no near miss can look like a hit. That alone did not catch it: a rerun of ``signoff run --only lock,design,bench,mutants`` (157 s of mutants) kept survivor 6, and the mutated netlist showed it on the byte 5 compare (S_ID[23:16]) of one entry. The entries with partial masks drew a new random mask in each pass, so a byte could stay masked in both. The second pass now complements the partial masks as well, so every byte of every entry is compared in one pass. The next rerun (163 s of mutants) caught every mutant of the draw, with two set aside by rule and redrawn.

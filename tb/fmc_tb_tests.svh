@@ -1203,11 +1203,12 @@
     bit [19:0] addresses [$];
 
     // The second pass complements every key, so that each compared bit hits once at 0 and once at 1.
+    // Partial masks are complemented too, so every byte of every entry is compared in one of the passes.
     // The catch-all entry's rule differs from every other entry's, so a near miss can never look like a hit.
     for (int pass = 0; pass < 2; pass++) begin
       for (int i = 0; i < WC_ENTRIES; i++) begin
         key[i] = pass == 0 ? {random_id(), random_id()} : ~key[i];
-        mask[i] = i < WC_ENTRIES - 8 ? 6'h3F : (i == WC_ENTRIES - 1 ? 6'h00 : 6'(random_range(1, 62)));
+        mask[i] = i < WC_ENTRIES - 8 ? 6'h3F : (i == WC_ENTRIES - 1 ? 6'h00 : (pass == 0 ? 6'(random_range(1, 62)) : ~mask[i]));
       end
       for (int i = 0; i < WC_ENTRIES; i += 4) begin
         words.delete();
