@@ -20,7 +20,7 @@ The design is **not signed off**. The RTL, the reference model and the testbench
 | max transition | 150 ps data, 80 ps clock | clock: 81 pins over 80 ps (worst 207.6 ps) after the first clock tree; data not yet measured on a routed design | `flow/check_clock_slew.tcl` on the trial tree |
 | hold buffers | under 10% of cell area | 7.3% after the first clock tree, before routing | run record "Clock trees, SRAM clock offset and post-tree repair" |
 | static IR drop | 2.5% per rail | not yet measured | |
-| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at WC_ENTRIES = 32; 28 of 30 and 20 of 20 in the CI draw at 20, both survivors since caught by new tests | `signoff --only mutants` in `make ci`, run record "Mutant draws on the bench" |
+| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (two set aside by rule and redrawn); earlier draws left wildcard and mirror-admission survivors, each since caught by a new test | `signoff --only mutants` in `make ci`, run record "Mutant draws on the bench" |
 | RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | `signoff --only lock,design,bench,coverage` at 7f4b7d1 |
 | next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started | |
 
