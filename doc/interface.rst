@@ -664,7 +664,7 @@ Each domain has its own reset, synchronized inside the unit, and is used synchro
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, the tap is ignored, ``vrd_valid`` and ``mir_valid`` are low, and the exact-match and tracker memories are swept so that every entry is invalid. All core registers, the wildcard table, the policers, the counters, the capture ring and the mirror buffer are cleared. A frame in the pipeline is lost without a verdict. A mirrored frame that was leaving the egress ends without ``mir_eof``, and the receiver must take the next ``mir_sof`` as the start of a new frame. The ring node refuses packets addressed to this unit, commands waiting in the command FIFO are lost, and an open capture packet on the drain port is closed with an abort transfer.
+While ``rst_n`` is low, the tap is ignored, ``vrd_valid`` and ``mir_valid`` are low, and the exact-match and tracker memories are swept so that every entry is invalid. All core control registers, the wildcard table, the policers, the counters, the capture ring and the mirror buffer are cleared. Data registers that a valid flag qualifies (beat data in the pipeline, ``vrd_data``, ``mir_data`` and ``drn_tdata``) are not reset, so those outputs are undefined until their flag first rises. A frame in the pipeline is lost without a verdict. A mirrored frame that was leaving the egress ends without ``mir_eof``, and the receiver must take the next ``mir_sof`` as the start of a new frame. The ring node refuses packets addressed to this unit, commands waiting in the command FIFO are lost, and an open capture packet on the drain port is closed with an abort transfer.
 
 The core domain leaves reset at the second rising edge of ``clk`` at which ``rst_n`` is high. The first frame that is accepted is one whose ``tap_sof`` is sampled at the third such edge or later.
 

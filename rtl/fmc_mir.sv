@@ -33,10 +33,14 @@ module fmc_mir (
   logic       pair_write;
   logic       read_issue;
   logic       accept;
+  logic [6:0] free_after_write;
 
   assign pair_ready = ~read_phase & mirror_free_pairs != 7'd0;
   assign pair_write = pair_valid & pair_ready;
   assign read_issue = read_phase & mirror_free_pairs != 7'd64;
+
+  // mir_ready arrives late in the cycle, so it only selects between two counts made from registers.
+  assign free_after_write = mirror_free_pairs - {6'd0, pair_write};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +55,7 @@ module fmc_mir (
         write_address <= write_address + 6'd1;
       if (accept)
         read_address <= read_address + 6'd1;
-      mirror_free_pairs <= mirror_free_pairs - {6'd0, pair_write} + {6'd0, accept};
+      mirror_free_pairs <= accept ? free_after_write + 7'd1 : free_after_write;
     end
   end
 
@@ -100,6 +104,7 @@ module fmc_mir (
   logic       advance;
   logic       odd_kept;
   logic       out_load;
+  logic       spare_load;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -113,9 +118,10 @@ module fmc_mir (
       {pending_last, pending_last_odd, pending_empty} <= side_entry[read_address];
   end
 
-  // mir_ready is used in this cycle, but only at register and clock gate inputs (egress, spare, read
-  // pointer), because the handshake needs the next beat in the cycle after a transfer. A returning
-  // pair is taken only when both its beats find room, otherwise it is dropped here and read again.
+  // mir_ready is used in this cycle, but only at register and clock gate inputs (egress, spare valid,
+  // read pointer, free count), because the handshake needs the next beat in the cycle after a
+  // transfer. A returning pair is taken only when both its beats find room, otherwise it is dropped
+  // here and read again.
   assign advance = ~mir_valid | mir_ready;
   assign accept = read_pending & ~spare_valid & advance;
   assign odd_kept = accept & ~(pending_last & ~pending_last_odd);
@@ -141,9 +147,13 @@ module fmc_mir (
       spare_valid <= 1'b0;
   end
 
+  // The spare register also loads while empty when the pair is not taken, since its contents count
+  // only under spare_valid. Its clock gate then needs no mir_ready.
+  assign spare_load = read_pending & ~spare_valid & ~(pending_last & ~pending_last_odd);
+
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (odd_kept | rst),
+    .enable      (spare_load | rst),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
