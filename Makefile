@@ -37,7 +37,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci scan cts route final check-clock
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair route final \
+	check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
 	$(call stage,synth,$(RTL) flow/fmc/synth.tcl $(SETUP),yosys -c flow/fmc/synth.tcl,$(BUILD)/synth.v)
@@ -62,15 +63,18 @@ check: check-floorplan early
 ci: check
 	signoff run signoff/fmc.toml --only lock,design,bench,mutants --out build/signoff/fmc.ci -j $(THREADS)
 
-# Back end: scan chains, clock trees, routing and GDS
-scan: place
-	$(call stage,scan,$(BUILD)/place.odb flow/fmc/scan.tcl $(SETUP),$(OPENROAD) flow/fmc/scan.tcl)
+# Back end: clock trees, scan chains, repair, routing and GDS
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/fmc/clock.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/clock.tcl,$(BUILD)/cts.odb)
 
-cts: scan
-	$(call stage,cts,$(BUILD)/scan.odb flow/fmc/clock.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/clock.tcl)
+scan: cts
+	$(call stage,scan,$(BUILD)/cts.odb flow/fmc/scan.tcl $(SETUP),$(OPENROAD) flow/fmc/scan.tcl,$(BUILD)/scan.odb)
 
-route: cts
-	$(call stage,route,$(BUILD)/cts.odb flow/fmc/route.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/route.tcl)
+repair: scan
+	$(call stage,repair,$(BUILD)/scan.odb flow/fmc/repair.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/repair.tcl,$(BUILD)/repair.odb)
+
+route: repair
+	$(call stage,route,$(BUILD)/repair.odb flow/fmc/route.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/route.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
@@ -79,6 +83,30 @@ CELL_GDS := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_2
 final: route
 	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-check-clock: route
+# The project's own checks on the final layout
+NETLIST ?= $(BUILD)/final.v
+CHAINS ?= $(BUILD)/scan_chains.txt
+
+check-clock-slew: route
 	$(OPENROAD) flow/check_clock_slew.tcl
+
+check-clock-offset: route
 	$(OPENROAD) flow/check_clock_offset.tcl
+
+check-cells: route
+	$(OPENROAD) flow/check_cells.tcl
+
+check-scan: route
+	tests/scan/run_scan_flush.sh $(NETLIST) $(CHAINS)
+
+check-reset: route
+	tests/reset_x/run_reset_x.sh $(NETLIST)
+
+# Sign-off from a clean checkout: the command, then the own checks. Either failing fails the target.
+SIGNOFF_FLAGS ?=
+
+signoff: final
+	@status=0; \
+	signoff run signoff/fmc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	MAKE="$(MAKE)" flow/own_checks.sh || status=1; \
+	exit $$status

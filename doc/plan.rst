@@ -403,6 +403,8 @@ Clocks, resets and test
 
 The SRAM clock pins are taken off the register tree and driven ahead of the registers that feed them, by at least 40 ps at FF and about 70 ps at SS. An early macro clock meets the 50 ps fakeram hold time at the address and data pins without a chain of hold buffers, and the read path gains the same time. The offset is derived under Targets and margins.
 
+The gated groups are the hard part of the tree. A clock gate's registers follow their data, so the 264 registers of a delay line stage lie along the 190 um of the tap bus and the capture read register is spread over the whole ring. Grown from a single gate, such a subtree has long, slow wires and ends up to 200 ps later than the free tree. We therefore copy each gate once for every cluster of at most 32 registers within 40 um (width plus height), place each copy at the centre of its cluster, and let the main tree reach the copies as it reaches registers. The copies share the gate's enable and test enable. After the tree, a driver copy relieves the few lower tree nets that still load about ten leaf buffers over 30 to 50 um, and short chains of delay buffers high in the tree bring the free tree up to the gated registers, so that the port registers sit near the mean arrival.
+
 ``mgmt_clk`` enters beside ``clk`` and has a small tree of its own over the north strip.
 
 The two domains meet only in three asynchronous FIFOs with Gray-coded pointers and two-stage synchronizers:
@@ -437,7 +439,7 @@ While ``rst_n`` is asserted, ``u_em`` and ``u_xt`` write 0 at a counter address 
 
 Clock gates are ICGs behind ``clock_gate``. They gate the delay line stages, the wildcard entries, the policer settings and the formatter staging. We OR the synchronized reset into every gate enable, because a synchronous reset cannot reach a register whose clock is stopped. From an all-ones start a gated wildcard entry would otherwise stay valid with a full mask.
 
-Every flop is a scan flop (SDFH, or SDFL where a falling edge is used). There are 16 chains in the ``clk`` domain (``scan_in[15:0]``) and 2 in the ``mgmt_clk`` domain (``scan_in[17:16]``), about 12,700 scan flops in all, so a chain holds roughly 700 flops. The chains are stitched by location after placement and stay within one domain. The RTL ties ``scan_out`` to 0 until then. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns, and the clock gates are held open through their test enable.
+Every flop is a scan flop (SDFH, or SDFL where a falling edge is used). There are 16 chains in the ``clk`` domain (``scan_in[15:0]``) and 2 in the ``mgmt_clk`` domain (``scan_in[17:16]``). The plan estimated about 12,700 scan flops. Synthesis gave 21,966, so a core chain holds about 1,250 flops and a management chain 984. The chains are stitched after the clock tree and stay within one domain. Each chain takes a vertical strip of its domain and passes through it once for each 20 ps step of clock arrival at FF, latest first, so that almost every scan link runs toward an earlier or equal clock and needs no hold buffer. The RTL ties ``scan_out`` to 0 until then. In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 10 ns, and the clock gates are held open through their test enable.
 
 Floorplan
 ---------

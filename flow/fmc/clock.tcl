@@ -1,11 +1,11 @@
-# FMC clock trees and post-tree repair, at SS and FF
+# FMC clock trees and SRAM clock offsets, at SS and FF
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-load_stage scan {SS FF}
+load_stage place {SS FF}
 read_constraints flow/fmc/fmc_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform/setRC.tcl
@@ -28,6 +28,75 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gate clones
+# A gated group of up to 264 registers spreads over as much as 190 um of the die, because its
+# registers follow their data (the delay line follows the tap bus). The builder grows the whole
+# group's subtree from the one gate, and leaves long wires with up to 210 ps of transition at SS
+# and gated registers up to 200 ps later than the free tree. Each gate is therefore cloned, one
+# copy for each cluster of at most 32 registers, placed at the centre of its cluster. The main
+# tree then reaches every copy like a register, the subtrees stay local, and the copies share the
+# gate's enable and test enable. A cluster also spans at most 40 um in width plus height, since
+# the registers of some groups are spread thin (the capture read register feeds all eight banks).
+# The copies are ICGx2, which drive a cluster without a buffer.
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+        return [list $sinks]
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+set clone_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+set clones 0
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+        }
+    }
+    $gate swapMaster $clone_master
+    set index 0
+    foreach cluster [split_sinks $sinks 32 [ord::microns_to_dbu 40]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 0 }]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / [llength $cluster]}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+            incr index
+            continue
+        }
+        set clone [odb::dbInst_create $block $clone_master [$gate getName]_clone_$index]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_clone_$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $cluster {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr index
+        incr clones
+    }
+}
+puts "clock gates [llength $gates], clones $clones"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Trees
 # Strong buffers keep the clock nets under 80 ps of transition at SS, and the tree's upper
 # segments get a buffer every 60 um. The builder's dummy loads are left out, because it stops
@@ -38,7 +107,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -macro_clustering_size 10 \
+    -macro_clustering_max_diameter 30 \
     -distance_between_buffers 60 \
     -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -46,8 +116,7 @@ set_propagated_clock [all_clocks]
 # Clock port repeaters
 # The builder drives its roots straight from the clock pins, 190 um from the clk pin to the
 # root of the gated tree with 148 ps of transition at SS. Each pin gets a strong buffer beside
-# it and repeaters every 60 um toward each far root. repair_clock_nets is not used, because it
-# also buffers wires inside the gated trees and so unbalances them.
+# it and repeaters every 60 um toward each far root.
 proc repeat_clock_port {port} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
@@ -89,7 +158,165 @@ proc repeat_clock_port {port} {
 foreach port {clk mgmt_clk} {
     repeat_clock_port $port
 }
+
 estimate_parasitics -placement
+# Slow tree nets
+# A few lower tree nets still drive about ten leaf buffers over 30 to 50 um, at up to 62 ps of
+# transition at TT, where sign-off allows 60 ps. Each net with a load over 58 ps at SS gets a
+# copy of its driver, fed from the same net, for one half of its loads, split across the
+# longer side of their box.
+proc split_slow_nets {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        set slow 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
+            set slew [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                set slow 1
+            }
+        }
+        if {!$slow || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} continue
+        set halves [split_sinks $loads [expr {([llength $loads] + 1) / 2}] [ord::microns_to_dbu 1000]]
+        set far [lindex $halves end]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 0 }]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        foreach load $far {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr split
+    }
+    return $split
+}
+
+report_worst_slack -max
+puts "slow tree nets split: [split_slow_nets 58.0]"
+estimate_parasitics -placement
+
+# Latency balance
+# The gated registers, behind a gate copy and its own leaf buffer, come out about 60 ps later
+# than the free tree at SS, while port budgets count from the mean register arrival and most
+# port registers sit on the free tree. Each clock is therefore balanced toward the 75th
+# percentile of its register arrivals at SS. Walking down from the clock pin, each branch gets
+# a chain of delay buffers in front of it for the time that its latest leaf net still lacks,
+# so most of the delay lands high in the tree and few buffers are needed. A leaf net later
+# than the target gets nothing. A BUFx4 in the chain adds about 28 ps at SS, and a second
+# pass tops up what the first left short.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc tree_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        return [[$inst findITerm GCLK] getNet]
+    }
+    if {[regexp {^(BUF|INV)} $master]} {
+        return [[$inst findITerm Y] getNet]
+    }
+    return "NULL"
+}
+
+# Latest register arrival at SS below each tree net, in ps
+proc latest_below {net} {
+    global latest
+    set found ""
+    foreach iterm [clock_loads $net] {
+        set next [tree_output $iterm]
+        if {$next ne "NULL"} {
+            set time [latest_below $next]
+        } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set time [get_property [sta::find_pin [[$iterm getInst] getName]/CLK] arrival_max_rise]
+        } else {
+            continue
+        }
+        if {$time ne "" && ($found eq "" || $time > $found)} {
+            set found $time
+        }
+    }
+    dict set latest $net $found
+    return $found
+}
+
+proc delay_chain {iterm count} {
+    global balance_count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    lassign [[$iterm getInst] getLocation] x y
+    set x [expr {max($x, [[$block getCoreArea] xMin] + 1000 * ($count + 1))}]
+    set source [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master clock_delay_[incr balance_count]]
+        $buffer setLocation [expr {$x - 1000 * ($index + 1)}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set source [odb::dbNet_create $block clock_delay_net_$balance_count]
+        $source setSigType CLOCK
+        [$buffer findITerm Y] connect $source
+    }
+    $iterm connect $source
+}
+
+proc balance {net target step} {
+    global latest
+    set inserted 0
+    foreach iterm [clock_loads $net] {
+        set next [tree_output $iterm]
+        if {$next eq "NULL" || [dict get $latest $next] eq ""} continue
+        set count [expr {int(($target - [dict get $latest $next]) / $step)}]
+        if {$count > 0} {
+            delay_chain $iterm $count
+            incr inserted $count
+        }
+        incr inserted [balance $next [expr {$target - max(0, $count) * $step}] $step]
+    }
+    return $inserted
+}
+
+set balance_count 0
+set balance_step 28.0
+set balance_target [dict create]
+foreach round {1 2} {
+    report_worst_slack -max
+    foreach port {clk mgmt_clk} {
+        if {$round == 1} {
+            set arrivals [lsort -real [lmap pin [all_registers -clock $port -clock_pins] { get_property $pin arrival_max_rise }]]
+            dict set balance_target $port [lindex $arrivals [expr {int(0.75 * [llength $arrivals])}]]
+        }
+        set target [dict get $balance_target $port]
+        set root [[[ord::get_db_block] findBTerm $port] getNet]
+        set latest [dict create]
+        latest_below $root
+        set inserted [balance $root $target $balance_step]
+        puts [format "latency balance %s round %d: target %.0f ps at SS, %d delay buffers" $port $round $target $inserted]
+    }
+    estimate_parasitics -placement
+}
 report_cts -out_file $reports/cts.txt
 # The arrivals below are read from the timer's paths, which a slack report brings up to date.
 report_worst_slack -max
@@ -178,12 +405,9 @@ proc tree_above {register_pin} {
 }
 
 # Hang an SRAM clock pin on the deepest tree net that reaches it the given offset ahead of
-# its registers at SS, through a buffer beside the pin
-proc hang_sram {sram offset} {
-    global sram_buffer
-    set registers [feeding_registers $sram]
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin max }]] / [llength $registers]}]
-    set target [expr {$mean - $offset - $sram_buffer(delay)}]
+# its registers at SS, through a buffer beside the pin. A tap more than 40 um from the pin is
+# reached through repeaters, whose delay counts toward the offset.
+proc tap_for {registers target} {
     set tap ""
     foreach node [tree_above [lindex $registers 0]] {
         lassign $node net driver_pin
@@ -191,12 +415,36 @@ proc hang_sram {sram offset} {
             set tap $net
         }
     }
+    return $tap
+}
+
+proc tap_distance {tap sram} {
+    set pin [[$sram findITerm clk] getBBox]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            return [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+        }
+    }
+    return 0
+}
+
+proc hang_sram {sram offset} {
+    global sram_buffer
     set block [ord::get_db_block]
+    set registers [feeding_registers $sram]
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { arrival $pin max }]] / [llength $registers]}]
+    set step [ord::microns_to_dbu 40]
+    set tap [tap_for $registers [expr {$mean - $offset - $sram_buffer(delay)}]]
+    set repeaters [expr {int([tap_distance $tap $sram] / $step)}]
+    set tap [tap_for $registers [expr {$mean - $offset - ($repeaters + 1) * $sram_buffer(delay)}]]
+    set repeaters [expr {int([tap_distance $tap $sram] / $step)}]
+
     set name [$sram getName]_clock_buffer
     set buffer [$block findInst $name]
+    set pin [[$sram findITerm clk] getBBox]
     if {$buffer eq "NULL"} {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer(cell)] $name]
-        set pin [[$sram findITerm clk] getBBox]
         set macro [$sram getBBox]
         set x [expr {[$sram getOrient] eq "MY" ? [$macro xMax] + 2000 : [$macro xMin] - 3000}]
         $buffer setLocation $x [$pin yMin]
@@ -206,8 +454,42 @@ proc hang_sram {sram offset} {
         [$buffer findITerm Y] connect $output
         [$sram findITerm clk] connect $output
     }
+
+    # Repeaters of an earlier round
+    set input [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
+    while {$input ne "NULL" && [string first "[$sram getName]_clock_repeated_" [$input getName]] == 0} {
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set repeater [$iterm getInst]
+            }
+        }
+        set next [[$repeater findITerm A] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $input
+        set input $next
+    }
+
+    set source $tap
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] tx ty
+        }
+    }
+    set bx [lindex [$buffer getLocation] 0]
+    set by [lindex [$buffer getLocation] 1]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer(repeater)] \
+            [$sram getName]_clock_repeater_$index]
+        $repeater setLocation [expr {round($tx + ($bx - $tx) * $fraction)}] [expr {round($ty + ($by - $ty) * $fraction)}]
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $source
+        set source [odb::dbNet_create $block [$sram getName]_clock_repeated_$index]
+        $source setSigType CLOCK
+        [$repeater findITerm Y] connect $source
+    }
+    [$buffer findITerm A] connect $source
     return [list $mean $registers]
 }
 
@@ -216,6 +498,7 @@ proc hang_sram {sram offset} {
 # 70 ps at SS. We aim for 80 ps at SS, counting 18 ps for the BUFx6f beside the pin, and move a
 # macro that still misses at FF 25 ps further up the tree, for at most four rounds.
 set sram_buffer(cell) BUFx6f_ASAP7_75t_L
+set sram_buffer(repeater) BUFx12f_ASAP7_75t_L
 set sram_buffer(delay) 18
 set offset [dict create]
 foreach sram $srams {
@@ -246,77 +529,8 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts $record "SRAM clock offset"
 puts $record [join $lines \n]
-
-# Timing with the tree
-# The port delays count from the mean register arrival, so the SDC is read again once the
-# tree exists.
-set ::clock_tree_built 1
-read_constraints flow/fmc/fmc_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-
-# Repair
-# Data transition is repaired toward 100 ps, because the next stepping's limit is 100 ps.
-# Hold is repaired with 5 ps beyond the 5 ps uncertainty, so that the scan links and the
-# SRAM pins also hold at the next stepping's 10 ps.
-repair_design -slew_margin 30
-repair_timing -setup -setup_margin 5
-# One round of hold repair stops with some thousand endpoints left (RSZ-0064), and a second
-# round clears them. The scan links take about 16,000 hold buffers in all, near the default cap
-# of 20% of the instances, so the cap is raised to 30%.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# Record
-# The path objects of one find_timing_paths call are freed by the next, so each slack is
-# read before the next search.
-proc summary {corner side} {
-    foreach clock {clk mgmt_clk} {
-        set worst [get_property [lindex [find_timing_paths -path_delay $side -corner $corner -path_group $clock] 0] slack]
-        set total 0.0
-        set count 0
-        foreach path [find_timing_paths -path_delay $side -corner $corner -path_group $clock \
-                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-            set total [expr {$total + [get_property $path slack]}]
-            incr count
-        }
-        lappend lines [format "%-3s %-5s %-9s worst %7.1f ps  total %9.1f ps  failing %d" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] $clock $worst $total $count]
-    }
-    return $lines
-}
-set lines [concat [summary ss max] [summary ss min] [summary ff min]]
-foreach clock {clk mgmt_clk} {
-    set slow [lmap pin [all_registers -clock $clock -clock_pins] { arrival $pin max }]
-    set fast [lmap pin [all_registers -clock $clock -clock_pins] { arrival $pin min }]
-    lappend lines [format "%-9s insertion SS %.0f to %.0f ps, FF %.0f to %.0f ps" $clock \
-        [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
-}
-set buffers 0
-set hold_area 0.0
-set cells 0
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
-    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr cells
-    set area [expr {$area + $size}]
-    if {[string match hold* [$inst getName]]} {
-        incr buffers
-        set hold_area [expr {$hold_area + $size}]
-    }
-}
-lappend lines [format "cells %d, area %.0f um2, hold buffers %d (%.1f %% of cell area)" $cells $area $buffers \
-    [expr {100 * $hold_area / $area}]]
-puts $record [join $lines \n]
 close $record
 puts [read [set file [open $build/cts.txt]]][close $file]
-report_path_classes $reports/cts_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
 
 save_stage cts
+

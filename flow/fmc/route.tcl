@@ -5,7 +5,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-load_stage cts {SS FF}
+load_stage repair {SS FF}
 set ::clock_tree_built 1
 read_constraints flow/fmc/fmc_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -18,7 +18,8 @@ file mkdir $reports
 
 # Global route
 # With the platform's 0.25 on every layer, the router took 41 extra rounds (17 minutes) to
-# clear the overflow, so a lighter 0.15 is used.
+# clear the overflow, so a lighter 0.15 is used. Clock nets may also use M4, which has the
+# pitch and resistance of M5, so the tree's M5 to M7 wire model still holds.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.15
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose

@@ -1,11 +1,18 @@
-# FMC scan chains, stitched by location
+# FMC scan chains, stitched by clock arrival and location
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 set_thread_count $threads
 
-load_stage place SS
+load_stage cts FF
 set block [ord::get_db_block]
+
+# Clock arrivals at FF, where hold is tightest
+set ::clock_tree_built 1
+read_constraints flow/fmc/fmc_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layers {M5 M6 M7}
+estimate_parasitics -placement
 
 proc microns {value} {
     return [ord::dbu_to_microns $value]
@@ -89,9 +96,14 @@ foreach inst [dict keys $domain] {
 }
 
 # Scan units
-# One unit is a flop, or a synchronizer pair, with its location in um.
+# One unit is a flop, or a synchronizer pair, with its location in um and its clock arrival
+# in ps.
 set units [dict create clk {} mgmt_clk {}]
+set arrival [dict create]
 set paired [dict values $second_stage]
+dict for {inst clock} $domain {
+    dict set arrival $inst [get_property [sta::find_pin [$inst getName]/CLK] arrival_min_rise]
+}
 dict for {inst clock} $domain {
     if {$inst in $paired} continue
     set members [list $inst]
@@ -99,16 +111,23 @@ dict for {inst clock} $domain {
         lappend members [dict get $second_stage $inst]
     }
     lassign [$inst getLocation] x y
-    dict lappend units $clock [list [microns $x] [microns $y] $members]
+    dict lappend units $clock [list [microns $x] [microns $y] $members [dict get $arrival $inst]]
 }
 
 # Chain order
-# Each domain is cut into vertical strips of equal flop count, one chain a strip. A chain
-# enters its strip at the south edge, climbs the west half and comes down the east half, so that
-# both ends lie near the scan ports. Within a half, flops are taken in horizontal bands,
-# alternately west to east and east to west. A band of sqrt(2 * area / flops) keeps the
-# path short in dense and sparse strips alike.
+# A scan link into a flop that is clocked later than its source needs hold buffers, and the
+# clock arrivals at FF spread over more than 100 ps between the gated trees and the free tree.
+# Each domain is therefore cut into vertical strips of equal flop count, one chain a strip,
+# and a chain passes through its strip once for each 20 ps step of clock arrival, latest
+# first, alternately northward and southward. Links inside a step see at most 20 ps of skew,
+# and links between steps run toward an earlier clock. Within a pass, flops are taken in
+# horizontal bands, alternately west to east and east to west. A band of
+# sqrt(2 * area / flops) keeps the path short in dense and sparse areas alike.
+set arrival_step 20.0
 proc order_half {units ascending} {
+    if {[llength $units] < 2} {
+        return $units
+    }
     set xs [lmap unit $units { lindex $unit 0 }]
     set ys [lmap unit $units { lindex $unit 1 }]
     set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
@@ -161,13 +180,18 @@ proc cut_strips {units count} {
 }
 
 proc order_strip {strip} {
-    set strip [lsort -real -index 0 $strip]
-    set half [expr {[llength $strip] / 2}]
-    set west [order_half [lrange $strip 0 [expr {$half - 1}]] 1]
-    set east [order_half [lrange $strip $half end] 0]
+    global arrival_step
+    set passes [dict create]
+    foreach unit $strip {
+        dict lappend passes [expr {int([lindex $unit 3] / $arrival_step)}] $unit
+    }
     set flops {}
-    foreach unit [concat $west $east] {
-        lappend flops {*}[lindex $unit 2]
+    set northward 1
+    foreach step [lsort -integer -decreasing [dict keys $passes]] {
+        foreach unit [order_half [dict get $passes $step] $northward] {
+            lappend flops {*}[lindex $unit 2]
+        }
+        set northward [expr {!$northward}]
     }
     return $flops
 }
@@ -274,18 +298,25 @@ set record [open $build/scan.txt w]
 set lengths {}
 dict for {index flops} [lsort -stride 2 -integer -index 0 $chains] {
     set wire 0.0
+    set changes 0
     set previous ""
+    set previous_arrival 0
     foreach flop $flops {
         lassign [$flop getLocation] x y
+        set clock_arrival [dict get $arrival $flop]
         if {$previous ne ""} {
             lassign $previous px py
             set wire [expr {$wire + abs($x - $px) + abs($y - $py)}]
+            if {$clock_arrival > $previous_arrival + 10} {
+                incr changes
+            }
         }
         set previous [list $x $y]
+        set previous_arrival $clock_arrival
     }
     lappend lengths [llength $flops]
-    puts $record [format "chain %2d  %-8s %5d flops  %7.0f um flop to flop" $index [dict get $domain [lindex $flops 0]] \
-        [llength $flops] [microns [expr {round($wire)}]]]
+    puts $record [format "chain %2d  %-8s %5d flops  %7.0f um flop to flop  %4d links into a clock over 10 ps later" $index \
+        [dict get $domain [lindex $flops 0]] [llength $flops] [microns [expr {round($wire)}]] $changes]
 }
 puts $record "scan flops [dict size $domain], removed buffers and ties $removed"
 close $record
