@@ -61,7 +61,7 @@ early: place
 check: check-floorplan early
 
 ci: check
-	signoff run signoff/fmc.toml --only lock,design,bench,mutants --out build/signoff/fmc.ci -j $(THREADS)
+	signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants --out build/signoff/fmc.ci -j $(THREADS)
 
 # Back end: clock trees, scan chains, repair, routing and GDS
 cts: place

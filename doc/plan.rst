@@ -490,7 +490,9 @@ The outline is a rectangle of about 1.4 to 1, long side north to south, sized fo
    width     = sqrt(53,697 / 1.4) = 195.8 um
    height    = 1.4 x 195.8        = 274.2 um
 
-The standard-cell area ``A_cells`` of 9,000 um2 is the plan's estimate for about 49,000 cells. It stands until the trial synthesis run (recorded in runs) gives the real figure, and the floorplan script computes the outline from the netlist by the formula above. The outline is frozen at RTL freeze. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and the floorplan script sizes the core on the latter: 207.1 by 290.3 um (die 211.5 by 294.6 um) at 51.9%. That outline stands until RTL freeze. At this estimate the macros take 35% of the core and the standard cells 17%, so the cells fill about a quarter of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
+The standard-cell area ``A_cells`` of 9,000 um2 is the plan's estimate for about 49,000 cells. It stands until the trial synthesis run (recorded in runs) gives the real figure, and the floorplan script computes the outline from the netlist by the formula above. The outline is frozen at RTL freeze. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and the floorplan script sizes the core on the latter: 207.1 by 290.3 um (die 211.5 by 294.6 um) at 51.9%. That outline stood until RTL freeze.
+
+The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. Its synthesis gives 12,289 um2 of cells with scan flops, and the frozen outline is a core of 207.090 by 289.980 um in a die of 211.410 by 294.300 um (62,218 um2) at 52.0%. After the freeze an RTL change needs a reason from a report, a review or a failing test. In the frozen core the macros take 32% and the standard cells 20%, so the cells fill about 30% of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
 
 Regions
 ~~~~~~~

@@ -106,3 +106,23 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - not reached
      -
      - 2026-12-25-global-route
+   * - 2026-12-25
+     - clock wires repaired to 40 um, chains stitched after the tree by clock arrival
+     - post-tree repair
+     - -36.6 (7 failing) / +403.8
+     - -118.5 / 0
+     - +1.3 ps at FF
+     -
+     -
+     - 12,860 hold buffers (6.1%)
+     - 2026-12-25-clock-gate-copies
+   * - 2026-12-25
+     - clock gate copies, driver copies, latency balance, mirror fix
+     - post-tree repair
+     - -2.9 (1 failing) / +478.4
+     - -2.9 / 0
+     - +3.4 ps at FF
+     -
+     -
+     - 16,228 (4,746 hold buffers, 2.1%)
+     - 2026-12-25-clock-gate-copies

@@ -1,10 +1,14 @@
 include = "signoff/fmc.limits.toml"
 design = "design.json"
 
+# The build folder of the layout to judge (signoff run ... -D build=build/other)
+[vars]
+build = "build/fmc"
+
 [files]
-synth = "build/fmc/synth.v"
-odb = "build/fmc/final.odb"
-gds = "build/fmc/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

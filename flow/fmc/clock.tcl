@@ -162,7 +162,7 @@ foreach port {clk mgmt_clk} {
 estimate_parasitics -placement
 # Slow tree nets
 # A few lower tree nets still drive about ten leaf buffers over 30 to 50 um, at up to 62 ps of
-# transition at TT, where sign-off allows 60 ps. Each net with a load over 58 ps at SS gets a
+# transition at TT, where sign-off allows 60 ps. Each net with a load over 55 ps at SS gets a
 # copy of its driver, fed from the same net, for one half of its loads, split across the
 # longer side of their box.
 proc split_slow_nets {limit} {
@@ -189,11 +189,11 @@ proc split_slow_nets {limit} {
         set far [lindex $halves end]
         set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 0 }]] / [llength $far]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
-        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        set copy [odb::dbInst_create $block [$driver getMaster] clock_split_[incr ::split_count]]
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        set copy_net [odb::dbNet_create $block [$net getName]_split]
+        set copy_net [odb::dbNet_create $block clock_split_net_$::split_count]
         $copy_net setSigType CLOCK
         [$copy findITerm Y] connect $copy_net
         foreach load $far {
@@ -206,8 +206,9 @@ proc split_slow_nets {limit} {
     return $split
 }
 
+set split_count 0
 report_worst_slack -max
-puts "slow tree nets split: [split_slow_nets 58.0]"
+puts "slow tree nets split: [split_slow_nets 55.0]"
 estimate_parasitics -placement
 
 # Latency balance
@@ -496,7 +497,8 @@ proc hang_sram {sram offset} {
 # SRAM clocks
 # Each macro must see its clock at least 40 ps ahead of its registers at FF, which is about
 # 70 ps at SS. We aim for 80 ps at SS, counting 18 ps for the BUFx6f beside the pin, and move a
-# macro that still misses at FF 25 ps further up the tree, for at most four rounds.
+# macro that still misses at FF 25 ps further up the tree, for at most four rounds. The taps
+# load their tree nets, so each round also splits the nets that this slows.
 set sram_buffer(cell) BUFx6f_ASAP7_75t_L
 set sram_buffer(repeater) BUFx12f_ASAP7_75t_L
 set sram_buffer(delay) 18
@@ -510,6 +512,9 @@ for {set round 1} {$round <= 4} {incr round} {
     dict for {sram ahead} $offset {
         dict set registers $sram [lindex [hang_sram $sram $ahead] 1]
     }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    puts "slow tree nets split after the SRAM taps: [split_slow_nets 55.0]"
     estimate_parasitics -placement
     report_worst_slack -max
     set short 0

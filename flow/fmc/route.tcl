@@ -26,9 +26,10 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair on the global routes
 # Long nets routed on M2 and M3 came out up to 300 ps slower than their placement estimate.
+# The incremental router stopped on its first update after a transition repair here, with an
+# edge usage of 65535 (GRT-0229, an underflow), so transition is repaired only before routing.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 30
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement
