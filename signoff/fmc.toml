@@ -40,6 +40,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and the chains are stitched after placement"
 
+# The clock gates open on scan_en, and every reset is synchronous behind its synchronizer, so
+# test mode needs no control in this revision. scan_mode stays a port for the chip's test
+# controller.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test-mode input with no function in this revision: clock gates open on scan_en and resets are synchronous"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"

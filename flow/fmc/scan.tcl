@@ -20,7 +20,7 @@ proc microns {value} {
 
 proc bterm {name} {
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getName] eq $name} {
+        if {[string map {\\ {}} [$bterm getName]] eq $name} {
             return $bterm
         }
     }
@@ -203,7 +203,7 @@ proc port_pairs {first last} {
     for {set index $first} {$index <= $last} {incr index} {
         set x 0
         foreach prefix {scan_in scan_out} {
-            set box [[bterm "$prefix\\\[$index\\\]"] getBBox]
+            set box [[bterm "$prefix\[$index\]"] getBBox]
             set x [expr {$x + [$box xMin]}]
         }
         lappend pairs [list $index $x]
@@ -224,9 +224,9 @@ foreach {clock first last} {clk 0 15 mgmt_clk 16 17} {
 set removed_nets {}
 set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 dict for {index flops} $chains {
-    set head [[bterm "scan_in\\\[$index\\\]"] getNet]
+    set head [[bterm "scan_in\[$index\]"] getNet]
     set buffer [odb::dbInst_create $block $input_buffer scan_in_buffer_$index]
-    set port [[bterm "scan_in\\\[$index\\\]"] getBBox]
+    set port [[bterm "scan_in\[$index\]"] getBBox]
     $buffer setLocation [$port xMin] [[$block getCoreArea] yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $head
@@ -244,7 +244,7 @@ dict for {index flops} $chains {
     }
 
     # The output buffer of scan_out was left on a tie cell at synthesis.
-    set tail [[bterm "scan_out\\\[$index\\\]"] getNet]
+    set tail [[bterm "scan_out\[$index\]"] getNet]
     foreach iterm [$tail getITerms] {
         if {[$iterm isOutputSignal]} {
             set a [[$iterm getInst] findITerm A]

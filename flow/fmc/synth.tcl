@@ -64,8 +64,8 @@ abc -D $clock_period {*}$liberty_options {*}$dont_use_options
 opt_clean -purge
 
 # Ties and port buffers
+# The ports stay buses, so that the testbench binds to the netlist as it does to the RTL.
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
