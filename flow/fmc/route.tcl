@@ -17,11 +17,16 @@ set reports $build/reports
 file mkdir $reports
 
 # Global route
-# With the platform's 0.25 on every layer, the router took 41 extra rounds (17 minutes) to
-# clear the overflow, so a lighter 0.15 is used. Clock nets may also use M4, which has the
-# pitch and resistance of M5, so the tree's M5 to M7 wire model still holds.
+# With 0.15 on every layer, M2 and M3 carried 60% of the wire, and the detailed router's first
+# pass ended with 40,120 violations, most of them end-of-line keep-outs and shorts on M2 and
+# spacing on M3. Lower capacity on M2 and M3 moves about a quarter of their demand to M4 to
+# M7, which were at 3 to 17% usage, with the same total wire and no overflow. Clock nets may
+# also use M4, which has the pitch and resistance of M5, so the tree's M5 to M7 wire model
+# still holds.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.15
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair on the global routes
@@ -54,6 +59,9 @@ flush $record
 check_antennas -report_file $reports/antenna.txt
 
 # Detailed route
+# The router held 18 GB on four threads and 42.7 GB on seven, so it runs on at most six to
+# stay within the machine's 47 GB.
+set_thread_count [expr {min($threads, 6)}]
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -verbose 1
