@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair route final \
-	check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
+	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
 	$(call stage,synth,$(RTL) flow/fmc/synth.tcl $(SETUP),yosys -c flow/fmc/synth.tcl,$(BUILD)/synth.v)
@@ -82,6 +82,10 @@ CELL_GDS := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_2
 
 final: route
 	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Hand-off views for chip integration, in $(BUILD)/handoff
+handoff: final
+	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl flow/fmc/fmc_func.sdc flow/fmc/fmc_shift.sdc $(SETUP),$(OPENROAD) flow/fmc/handoff.tcl,$(BUILD)/handoff/fmc.lef)
 
 # The project's own checks on the final layout
 NETLIST ?= $(BUILD)/final.v
