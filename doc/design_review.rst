@@ -58,7 +58,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - high
      - The synchronized reset is ORed into every clock gate enable. The core sweeps the exact-match and tracker macros while ``rst_n`` is asserted, and the minimum reset length covers the sweep.
      - signoff gate simulation from random and all-ones starts, and the four-state Icarus run
-     - open
+     - open: the four-state run passes on the clock-tree netlist; the gate simulation has not run on a routed netlist
    * - R8
      - The ring node cannot refuse a packet, so it loses or misparses packets. With ``drn_tready`` held low the response FIFO fills, then the command FIFO, and the next packet for this unit is lost. After ``mgmt_rst_n`` in the middle of a packet, a data word is parsed as a header.
      - high
@@ -88,7 +88,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - medium
      - The base repairs ``shift`` hold to 10 ps of uncertainty, and the SRAM clock offset is at least 40 ps at FF.
      - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty
-     - open: on the first clock tree the SRAM clocks lead by at least 46.7 ps at FF, but 954 endpoints fail hold at FF at 10 ps of uncertainty (placement parasitics); the routed base has not been timed
+     - open: on the gate-copy tree the SRAM clocks lead by at least 53.7 ps at FF, and the chains, stitched by clock arrival, have 173 links into a clock more than 10 ps later (the first tree needed 15,397 hold buffers, mostly on scan links); the routed base has not been timed at 10 ps
    * - S1
      - After one unit's management reset, the next packet can configure the wrong unit, because the node passes a whole packet unparsed. If unit 2 leaves reset between packets, the next write for unit 2 arrives with hop count 0, passes unparsed, and unit 3 takes it as its own.
      - high
