@@ -58,7 +58,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - high
      - The synchronized reset is ORed into every clock gate enable. The core sweeps the exact-match and tracker macros while ``rst_n`` is asserted, and the minimum reset length covers the sweep.
      - signoff gate simulation from random and all-ones starts, and the four-state Icarus run
-     - open: the four-state run passes on the clock-tree netlist; the gate simulation has not run on a routed netlist
+     - open: on the clock-tree netlist the four-state run and signoff's gate simulation (three random starts and all ones) pass; neither has run on a routed netlist
    * - R8
      - The ring node cannot refuse a packet, so it loses or misparses packets. With ``drn_tready`` held low the response FIFO fills, then the command FIFO, and the next packet for this unit is lost. After ``mgmt_rst_n`` in the middle of a packet, a data word is parsed as a header.
      - high
