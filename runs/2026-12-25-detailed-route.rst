@@ -84,9 +84,23 @@ We compared adjustments on the same database at global route, each without repai
      - 1,088,116 um
      - -27.8 ps, -17.1 ps
 
-The last setting moves a quarter of the M2 and M3 demand to the upper layers with no overflow, shorter wire and 43 ps better setup, so the script now uses it. Whether it also shortens detailed routing has not been run. The router is held to six threads, since it needed about 5 GB a thread here.
+The last setting moves a quarter of the M2 and M3 demand to the upper layers with no overflow, shorter wire and 43 ps better setup, so the script now uses it.
+
+A detailed route of the same database with that setting, on six threads and without repair on the global routes, ended its first pass in 1 hour 2 minutes with 30,770 violations, 23% fewer than before. M2 and M3 now held 445 of 905 mm of wire. End-of-line keep-outs on M2 still lead:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    383      0    646      0     27      0      0      0
+   EOL                  0   1113      0    239      0    195      0     51      0      1      0      0
+   Metal Spacing      116    598      0   2033      0    731      0    648      0     20      0      6
+   Recheck             13   4916      0   3508      0   1252      0    356      0     39      0      3
+   Short                0   1724     65    721     41    443     84    594      7     34      4      1
+   eolKeepOut           0   8049      0    846      0    981      0    276      0      6      0      0
+
+It peaked at 40.8 GB, so the router's memory follows the design more than the thread count. That run was stopped at the start of its first optimization round, at the end of the working session. The router is held to six threads so that it stays within the machine's 47 GB.
 
 What the next run must show
 ---------------------------
 
-A detailed route that converges, its violation count, and timing on the extracted wires. The hold misses at FF after routing again (-6.8 ps) will need a closing round on the routed database.
+A detailed route that converges, its violation count, and timing on the extracted wires. Most first-pass violations are end-of-line keep-outs and rechecks on M2, where the router reaches the cells' M1 pins, so pin access and the cell density near the lookup cluster are the next things to read in the violation report. The hold misses at FF after routing again (-6.8 ps) will need a closing round on the routed database.

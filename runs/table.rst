@@ -126,3 +126,23 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      -
      - 16,228 (4,746 hold buffers, 2.1%)
      - 2026-12-25-clock-gate-copies
+   * - 2026-12-25
+     - gate-copy tree, layer adjustment 0.15, repair on the global routes
+     - detailed route, stopped after its first pass
+     - -8.4 / +422.5 on the global routes
+     - not recorded
+     - -6.8 ps at FF on the global routes
+     - 0
+     - 40,120 after the first pass
+     - 16,159 before routing (3,899 hold buffers, 1.8%), 1,240 more hold buffers
+     - 2026-12-25-detailed-route
+   * - 2026-12-25
+     - same database, adjustment 0.5 on M2, 0.4 on M3, 0.1 above, no repair on the global routes
+     - detailed route, stopped after its first pass
+     - -27.8 / +454.0 on the global routes
+     - not recorded
+     - -17.1 ps at FF on the global routes
+     - 0
+     - 30,770 after the first pass
+     - 16,159
+     - 2026-12-25-detailed-route

@@ -59,7 +59,7 @@ flush $record
 check_antennas -report_file $reports/antenna.txt
 
 # Detailed route
-# The router held 18 GB on four threads and 42.7 GB on seven, so it runs on at most six to
+# The router held 40.8 GB on six threads and 42.7 GB on seven, so it runs on at most six to
 # stay within the machine's 47 GB.
 set_thread_count [expr {min($threads, 6)}]
 detailed_route \

@@ -6,7 +6,7 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 ## Status
 
-The design is **not signed off**, and it has not been routed in detail. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um. The block is placed, its clock trees are built from copies of the clock gates, its scan chains are stitched after the tree, and global routing has no overflow. The one detailed route run ended its first pass with 40,120 violations on M2 and M3 and was stopped (run record "Detailed route of the gate-copy tree"), so there is no GDS and no whole sign-off run yet. The next stepping's ECO has not started. The cell count is 35% above the plan's estimate, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops. The run record "First synthesis of the FMC RTL" gives the breakdown.
+The design is **not signed off**, and it has not been routed in detail. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um. The block is placed, its clock trees are built from copies of the clock gates, its scan chains are stitched after the tree, and global routing has no overflow. Detailed routing has not converged within a working session: the first pass ended with 40,120 violations, mostly on M2 and M3, and with 30,770 once global routing moved a quarter of their load to the upper layers, and both runs were stopped (run record "Detailed route of the gate-copy tree"). So there is no GDS and no whole sign-off run yet. The next stepping's ECO has not started. The cell count is 35% above the plan's estimate, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops. The run record "First synthesis of the FMC RTL" gives the breakdown.
 
 On the stitched clock-tree database, signoff's logic checks pass: the bench on the synthesized and stitched netlists from three random starts and all ones, equivalence of the two netlists, their match with the RTL, structure and clock-domain crossings. They have not run on a routed netlist.
 
