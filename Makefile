@@ -3,7 +3,7 @@
 # Each stage runs again only when the content of one of its inputs has changed: a stamp file
 # beside its database holds the hash of those inputs from its last good run.
 
-THREADS ?= 4
+THREADS ?= 6
 BUILD ?= build/fmc
 DESIGN_JSON ?= design.json
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair route final \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute route fill final \
 	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -73,14 +73,23 @@ scan: cts
 repair: scan
 	$(call stage,repair,$(BUILD)/scan.odb flow/fmc/repair.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/repair.tcl,$(BUILD)/repair.odb)
 
-route: repair
-	$(call stage,route,$(BUILD)/repair.odb flow/fmc/route.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/route.tcl,$(BUILD)/final.odb)
+groute: repair
+	$(call stage,groute,$(BUILD)/repair.odb flow/fmc/groute.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/groute.tcl,$(BUILD)/groute.odb)
+
+droute: groute
+	$(call stage,droute,$(BUILD)/groute.odb flow/fmc/droute.tcl $(SETUP),$(OPENROAD) flow/fmc/droute.tcl,$(BUILD)/droute.odb)
+
+route: droute
+	$(call stage,route,$(BUILD)/droute.odb flow/fmc/route.tcl $(SETUP),$(OPENROAD) flow/fmc/route.tcl,$(BUILD)/route.odb)
+
+fill: route
+	$(call stage,fill,$(BUILD)/route.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
 CELL_GDS := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-final: route
+final: fill
 	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views for chip integration, in $(BUILD)/handoff
@@ -91,19 +100,19 @@ handoff: final
 NETLIST ?= $(BUILD)/final.v
 CHAINS ?= $(BUILD)/scan_chains.txt
 
-check-clock-slew: route
+check-clock-slew: fill
 	$(OPENROAD) flow/check_clock_slew.tcl
 
-check-clock-offset: route
+check-clock-offset: fill
 	$(OPENROAD) flow/check_clock_offset.tcl
 
-check-cells: route
+check-cells: fill
 	$(OPENROAD) flow/check_cells.tcl
 
-check-scan: route
+check-scan: fill
 	tests/scan/run_scan_flush.sh $(NETLIST) $(CHAINS)
 
-check-reset: route
+check-reset: fill
 	tests/reset_x/run_reset_x.sh $(NETLIST)
 
 # Sign-off from a clean checkout: the command, then the own checks. Either failing fails the target.

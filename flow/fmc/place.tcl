@@ -27,9 +27,11 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Global placement
 # A first pass without pins lets the pin placer put each port beside its logic, within the
 # edge regions set at the floorplan.
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density \
+    -pad_left $cell_padding -pad_right $cell_padding
 place_pins -hor_layers M4 -ver_layers M5
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density \
+    -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 
 # The detailed placer does not finish while the block holds a partial or soft blockage, so the

@@ -1,106 +1,29 @@
-# FMC routing, fill and final views
+# FMC detailed routing, repair pass
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
-source flow/lib/report.tcl
 set_thread_count $threads
 
-load_stage repair {SS FF}
-set ::clock_tree_built 1
-read_constraints flow/fmc/fmc_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
-source $platform/setRC.tcl
-set_wire_rc -clock -layers {M5 M6 M7}
-set_dont_use $dont_use
-set block [ord::get_db_block]
+read_db $build/droute.odb
 set reports $build/reports
 file mkdir $reports
+set snapshots $build/route_iterations
+file delete -force $snapshots
+file mkdir $snapshots
 
-# Global route
-# With 0.15 on every layer, M2 and M3 carried 60% of the wire, and the detailed router's first
-# pass ended with 40,120 violations, most of them end-of-line keep-outs and shorts on M2 and
-# spacing on M3. Lower capacity on M2 and M3 moves about a quarter of their demand to M4 to
-# M7, which were at 3 to 17% usage, with the same total wire and no overflow. Clock nets may
-# also use M4, which has the pitch and resistance of M5, so the tree's M5 to M7 wire model
-# still holds.
+# Repair pass
+# On a routed database the router keeps the existing wires: its first three iterations route
+# only what is missing and find the violations, and the later ones rip up and reroute around
+# each violation, as in a first run from its fourth iteration on. A database is written after
+# every iteration, so that a run stopped early still leaves its last state, and the report
+# after every iteration shows where the violations stay.
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $snapshots
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.1 M5 0.1 M6 0.1 M7 0.1} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
-
-# Repair on the global routes
-# Long nets routed on M2 and M3 came out up to 300 ps slower than their placement estimate.
-# The incremental router stopped on its first update after a transition repair here, with an
-# edge usage of 65535 (GRT-0229, an underflow), so transition is repaired only before routing.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
-save_stage groute
-
-# Timing on the global routes
-estimate_parasitics -global_routing
-set record [open $build/route.txt w]
-foreach clock {clk mgmt_clk} {
-    foreach {corner side} {ss max ss min ff min} {
-        set path [lindex [find_timing_paths -path_delay $side -corner $corner -path_group $clock] 0]
-        puts $record [format "global route  %-3s %-5s %-9s worst %7.1f ps" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] $clock [get_property $path slack]]
-    }
-}
-report_path_classes $reports/groute_paths.txt
-flush $record
-
-# Antennas
-# The kit's technology LEF carries no antenna rules, so this finds nothing unless that changes.
-check_antennas -report_file $reports/antenna.txt
-
-# Detailed route
-# The router held 40.8 GB on six threads and 42.7 GB on seven, so it runs on at most six to
-# stay within the machine's 47 GB.
 set_thread_count [expr {min($threads, 6)}]
 detailed_route \
     -output_drc $reports/route_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $droute_end_iter \
     -verbose 1
 save_stage route
-
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-    set violations [regexp -all -line {^violation type} [read [set file [open $reports/route_drc.rpt]]][close $file]]
-}
-puts $record "detailed route violations $violations"
-
-# Fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-
-# Final views
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/final.v
-
-# Timing on the routed design
-# Extraction follows the database and the DEF, because it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/final.spef
-}
-foreach clock {clk mgmt_clk} {
-    foreach {corner side} {ss max ss min ff min} {
-        set path [lindex [find_timing_paths -path_delay $side -corner $corner -path_group $clock] 0]
-        puts $record [format "routed        %-3s %-5s %-9s worst %7.1f ps" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] $clock [get_property $path slack]]
-    }
-}
-close $record
-puts [read [set file [open $build/route.txt]]][close $file]
-save_image -resolution 0.25 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $build/final.png

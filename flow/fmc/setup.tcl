@@ -40,3 +40,12 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.58
+# Each cell keeps one free site on either side, at global and detailed placement and at every
+# later legalization. Without it, the detailed router's first pass ended with 30,770 violations,
+# most of them M2 end-of-line keep-outs and rechecks, which sit at the cells' M1 pins; a free
+# site between neighbours gives their pin access more room.
+set cell_padding 1
+
+# Detailed routing
+# The last iteration of the router's repair pass, its own default
+set droute_end_iter 64

@@ -43,9 +43,10 @@ proc read_platform {corners} {
 
 # Read a stage database with the platform's views
 proc load_stage {stage corners} {
-    global build
+    global build cell_padding
     read_db $build/$stage.odb
     read_libraries $corners
+    set_placement_padding -global -left $cell_padding -right $cell_padding
 }
 
 proc save_stage {stage} {

@@ -56,4 +56,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification and the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make route`, `make final`) rebuilds every stage whose inputs changed.
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make route`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with repair on its routes, `droute` the detailed router's first pass, `route` its repair pass from those routes, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The flow runs on six threads unless `THREADS` says otherwise, and a stage's result can differ at another thread count.
