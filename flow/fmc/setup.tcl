@@ -47,5 +47,7 @@ set place_density 0.58
 set cell_padding 1
 
 # Detailed routing
-# The last iteration of the router's repair pass, its own default
-set droute_end_iter 64
+# The router's last iteration, counting from 0. Its first iteration took 68 minutes on six
+# threads and left 30,742 violations, and its next two rip up and reroute every net again, so
+# within a working session the flow keeps the state after the first.
+set droute_end_iter 0
