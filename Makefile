@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute fill final \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute fill final images \
 	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -92,6 +92,10 @@ final: fill
 # Hand-off views for chip integration, in $(BUILD)/handoff
 handoff: final
 	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl flow/fmc/fmc_func.sdc flow/fmc/fmc_shift.sdc $(SETUP),$(OPENROAD) flow/fmc/handoff.tcl,$(BUILD)/handoff/fmc.lef)
+
+# The README's layout picture, reduced from the picture that fill writes
+images: fill
+	convert $(BUILD)/final.png -resize 480x -colors 64 doc/images/fmc_routed.png
 
 # The project's own checks on the final layout
 NETLIST ?= $(BUILD)/final.v

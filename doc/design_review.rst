@@ -58,7 +58,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - high
      - The synchronized reset is ORed into every clock gate enable. The core sweeps the exact-match and tracker macros while ``rst_n`` is asserted, and the minimum reset length covers the sweep.
      - signoff gate simulation from random and all-ones starts, and the four-state Icarus run
-     - open: on the clock-tree netlist the four-state run and signoff's gate simulation (three random starts and all ones) pass; neither has run on a routed netlist
+     - passes: on the final netlist of the first full pass, signoff's gate simulation (three random starts and all ones) and the four-state run (no control output unknown after reset) pass (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run")
    * - R8
      - The ring node cannot refuse a packet, so it loses or misparses packets. With ``drn_tready`` held low the response FIFO fills, then the command FIFO, and the next packet for this unit is lost. After ``mgmt_rst_n`` in the middle of a packet, a data word is parsed as a header.
      - high
@@ -88,7 +88,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - medium
      - The base repairs ``shift`` hold to 10 ps of uncertainty, and the SRAM clock offset is at least 40 ps at FF.
      - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty
-     - open: on the gate-copy tree the SRAM clocks lead by at least 53.7 ps at FF, and the chains, stitched by clock arrival, have 173 links into a clock more than 10 ps later (the first tree needed 15,397 hold buffers, mostly on scan links); the routed base has not been timed at 10 ps
+     - open: on the first full pass the SRAM clocks lead by at least 50.4 ps at FF and 76.5 ps at SS, and at 10 ps of hold uncertainty 793 endpoints miss at FF in ``func`` (346 in ``shift``, worst -20.3 ps), against an ECO budget of about 2,750 added instances (3% of 91,769 cells); but that base still misses hold at 5 ps (118 endpoints) and its detailed route is unfinished, so the count is not yet the final base's (same run record)
    * - S1
      - After one unit's management reset, the next packet can configure the wrong unit, because the node passes a whole packet unparsed. If unit 2 leaves reset between packets, the next write for unit 2 arrives with hop count 0, passes unparsed, and unit 3 takes it as its own.
      - high

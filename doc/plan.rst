@@ -528,6 +528,8 @@ The lookup cluster is 16.72 + 35 + 16.72 = 68.4 um wide and 3 x 42 = 126 um tall
 
 Macros are placed by script from instance queries, on the manufacturing grid, with halos and channels wide enough for their pins. The fakeram pins are on the west edge of the macro on M4, so a macro whose pins face east is mirrored about the vertical axis. A row beside a macro is either absent or at least 14 um wide, so that every row gets tap cells.
 
+Every standard cell keeps one free site on either side, at global and detailed placement and at every later legalization, so that no two cells abut and the router reaches each M1 pin from M2 without a neighbour's pins beside it.
+
 Pins
 ~~~~
 

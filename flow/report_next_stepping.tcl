@@ -53,7 +53,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
         set worst_hold $slack
     }
 }
-set setup [get_property [lindex [find_timing_paths -path_delay max] 0] slack]
+set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 
 # Data nets with a driver or load over 100 ps
 set nets 0

@@ -146,3 +146,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 30,770 after the first pass
      - 16,159
      - 2026-12-25-detailed-route
+   * - 2026-12-25
+     - first full pass: one free site beside each cell, the router's first iteration, fill, GDS, whole sign-off run
+     - GDS and sign-off (SIGNOFF FAIL)
+     - +7.7 / +500.9 (sign-off, extracted)
+     - 0 / 0
+     - -12.6 ps at FF (118 endpoints), -2.2 ps at TT
+     - 0
+     - 30,742 router violations; sign-off: 18,179 router markers, 689 DRC markers, 1,840 shorts
+     - 16,446 (6,535 hold buffers, 2.9%)
+     - 2026-12-25-first-full-pass

@@ -2,35 +2,38 @@
 
 The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64GFC Fibre Channel switch, and the chip carries twelve of them. It watches every beat of the 256-bit frame tap without stalling it, looks each frame up in an exchange tracker, a 4-way exact-match table and a wildcard table, and returns a 16-bit verdict ten cycles after the frame's first beat. Frames that a rule selects are policed, cut to the rule's length and copied, behind a timestamp beat, into a 32 KB capture ring or onto a 256-bit mirror egress. Configuration arrives as packets on the management ring, and the capture ring drains through a 128-bit AXI4-Stream port. The block is hardened flat in ASAP7 at 1.06 GHz, with 17 SRAM macros.
 
-![Placed FMC, north up: lookup cluster south-west, capture ring north-east, mirror buffer south-east](doc/images/fmc_placed.png)
+![Routed FMC after the router's first iteration, north up: lookup cluster south-west, capture ring north-east, mirror buffer south-east](doc/images/fmc_routed.png)
 
 ## Status
 
-The design is **not signed off**, and it has not been routed in detail. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um. The block is placed, its clock trees are built from copies of the clock gates, its scan chains are stitched after the tree, and global routing has no overflow. Detailed routing has not converged within a working session: the first pass ended with 40,120 violations, mostly on M2 and M3, and with 30,770 once global routing moved a quarter of their load to the upper layers, and both runs were stopped (run record "Detailed route of the gate-copy tree"). So there is no GDS and no whole sign-off run yet. The next stepping's ECO has not started. The cell count is 35% above the plan's estimate, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops. The run record "First synthesis of the FMC RTL" gives the breakdown.
+The design is **not signed off**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2). The first full pass has run: `make final` from synthesis to GDS, then `make signoff` with the whole `signoff run signoff/fmc.toml` in `func` and `shift` at SS, TT and FF and the project's own checks (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"; figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL. The detailed router runs only its first iteration, because a full run does not fit a working session on six threads within the machine's memory, so routing, DRC and LVS fail (18,179 router markers, 689 DRC markers beyond a stock block's, 1,840 shorts). Hold misses by 12.6 ps at FF on the first links of the scan chains, 115 pins exceed the 150 ps transition limit at SS, and two clock pins exceed 80 ps. No closing round on the routed database has run, and the next stepping's ECO has not started. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the run record "First synthesis of the FMC RTL" gives the breakdown.
 
-On the stitched clock-tree database, signoff's logic checks pass: the bench on the synthesized and stitched netlists from three random starts and all ones, equivalence of the two netlists, their match with the RTL, structure and clock-domain crossings. They have not run on a routed netlist.
+Everything else that sign-off judges passed on that layout: the bench on the RTL and on both netlists, coverage, mutants, equivalence, the RTL match, structure, crossings, placement, macros, the grid, power, IR drop, parasitics, clocks, exceptions and the goals.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
+Figures are from the first full pass on the flow of commit 669f0af unless a row says otherwise. Timing is sign-off's, on extracted wires.
+
 | Target (the specification's) | Bar | Measured | Run, commit |
 |---|---|---|---|
-| verdict latency | at most 11 cycles | 10 cycles | `signoff --only lock,design,bench,coverage` on 454ced6, test=workload |
+| verdict latency | at most 11 cycles | 10 cycles | whole sign-off run, test=workload |
 | sustained throughput | 1 beat per cycle, 1 lookup per 2 cycles | 1000 beats and 500 lookups per 1000 cycles | same run |
-| cells | about 49,000 | 66,036 at synthesis, 76,989 placed, 88,458 after the clock tree and its repair | `make place` and `flow/fmc/repair.tcl` on 454ced6 |
+| cells | about 49,000 | 65,917 at synthesis, 77,486 placed, 91,769 in the final layout | same run and `make place` |
 | utilization at the floorplan | 52% | 52.0%, core 207.090 x 289.980 um | `make place` on 454ced6 |
-| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | after the clock tree: +2.2 ps and +478.4 ps; on the global routes after repair: -8.4 ps and +422.5 ps | run records "Clock gate copies ..." and "Detailed route of the gate-copy tree" |
-| hold slack, SS and FF | no negative slack | after the clock tree: -0.9 ps at FF (3 endpoints); on the global routes: -6.8 ps at FF | same runs |
-| SLVT share | at most 28% of cells | 0.7% after the clock tree | `flow/check_cells.tcl` on that database |
-| max transition | 150 ps data, 80 ps clock | clock: worst 58.1 ps at SS and 50.7 ps at TT after the clock tree (placement estimate); data not yet measured on a routed design | `flow/check_clock_slew.tcl` on that database |
-| port register skew | 47 ps of the mean | 23.0 ps at SS, 12.6 ps at FF after the clock tree | `flow/check_clock_offset.tcl` on that database |
-| SRAM clock offset | at least 40 ps at FF | at least 53.7 ps at FF, 77.2 ps at SS after the clock tree | `flow/check_clock_offset.tcl` on that database |
-| hold buffers | under 10% of cell area | 1.8% after the clock tree, 1,240 more buffers on the global routes | `flow/check_cells.tcl` |
-| static IR drop | 2.5% per rail | not yet measured | |
-| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (two set aside by rule and redrawn) | `signoff --only mutants` on the mirror change, run record "Mutant draws on the bench" |
-| RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | `signoff --only lock,design,bench,coverage` on the mirror change |
-| next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started | |
+| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | +7.7 ps and +500.9 ps | whole sign-off run |
+| hold slack, SS, TT and FF | no negative slack | clk -12.6 ps at FF (118 endpoints) and -2.2 ps at TT (3); +7.4 ps at SS; mgmt_clk +2.3 ps at FF | same run |
+| SLVT share | at most 28% of cells | 0.8% | `flow/check_cells.tcl` in `make signoff` |
+| max transition | 150 ps data, 80 ps clock | data: 115 pins over at SS, worst 213.4 ps; clock: 2 of 34,047 pins over, worst 116.1 ps at FF | whole sign-off run; `flow/check_clock_slew.tcl` |
+| port register skew | 47 ps of the mean | 29.4 ps at SS, 23.5 ps at FF | `flow/check_clock_offset.tcl` |
+| SRAM clock offset | at least 40 ps at FF | at least 50.4 ps at FF, 76.5 ps at SS | `flow/check_clock_offset.tcl` |
+| hold buffers | under 10% of cell area | 2.9% (6,535 buffers) | `flow/check_cells.tcl` |
+| static IR drop | 2.5% per rail | VDD 1.46%, VSS 2.29% | whole sign-off run |
+| DRC and LVS | clean (no class beyond a stock block's) | 689 DRC markers, 1,840 shorts | same run |
+| testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | same run |
+| RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | same run |
+| next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition | not started; on the first full pass, 793 endpoints miss at 10 ps at FF and 611 data nets exceed 100 ps at SS | `flow/report_next_stepping.tcl` |
 
-Figures before detailed routing are the tools' estimates, and every figure rests on the fakerams' typical-only timing views, derated by 10%. Open items are listed with their figures in `signoff/pending`.
+Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. Open items are listed with their figures in `signoff/pending`.
 
 ## Tools
 
@@ -42,7 +45,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On a clean clone it took about 16 minutes at four threads.
 
-`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, routing, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. It takes hours, and the detailed router needs about 36 GB on its six threads. `make handoff` writes the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS).
+`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. It takes about three hours: the detailed router's first iteration alone took 68 minutes and 39.5 GB on its six threads, and the sign-off run and own checks 54 minutes. `make handoff` writes the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS).
 
 ## Layout of the repository
 
