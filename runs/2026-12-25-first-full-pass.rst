@@ -94,7 +94,7 @@ The whole run took 43 minutes. Verdict: ``SIGNOFF FAIL``. It passed lock, size, 
    * - electrical
      - 115 pins over 150 ps at SS, 55 at TT and 54 at FF; worst 213.4 ps at ``clone32113/A``
    * - sdc
-     - the scan chain ends had no port budget in ``func``; ``signoff/fmc.toml`` now gives them the SDC's zero budget on the chain's own clock
+     - the scan chain ends have no port budget in ``func`` (the locked limits give none, and the SDC holds them at zero external delay). A later ``signoff run --only sdc`` with a zero budget for them in ``signoff/fmc.toml`` failed too, "[0, 0] ns against the mean clock arrival at SS (max above 0)", so that entry was taken out again; a real budget needs a new ``func`` SDC and every stage from placement on
 
 Worst path of each clock, mode and corner, from sign-off's timing reports (setup slack is positive everywhere):
 
@@ -145,6 +145,29 @@ Next stepping (review finding R12)
    RESULT shift FF  hold endpoints under 10 ps uncertainty 346 (worst -20.3 ps), data nets over 100 ps 62, setup worst 708.5 ps
 
 The ECO must fix 793 hold endpoints (func at FF; 346 in shift, worst -20.3 ps) and 611 data nets (at SS). These counts include the misses that the base already has at 5 ps.
+
+Router memory and the rail vias
+-------------------------------
+
+The router's region query holds 4,368,126 V1 shapes, almost all of them the cuts of the 3,723 via arrays that join the M1 and M2 rails along their whole length. As a diagnosis only, a copy of the global-route database with those via arrays removed (not a valid layout: the rails are then unjoined) was routed with the same settings and stopped at 30%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Progress of the first iteration
+     - With the rail vias (the flow)
+     - Without them (diagnosis)
+   * - 10%
+     - 3 min 1 s, 15.7 GB
+     - 2 min 40 s, 10.0 GB
+   * - 20%
+     - 5 min 46 s, 26.3 GB
+     - 4 min 54 s, 16.3 GB
+   * - 30%
+     - 7,606 violations, 10 min 20 s, 29.6 GB
+     - 7,616 violations, 8 min 30 s, 18.1 GB
+
+The rail vias cost about a third of the router's memory and a little of its time, and nothing in violations. Fewer cuts between the rails (a wider cut pitch for the M1 to M2 connection) would let the router run on more threads within the machine's memory; the grid's IR drop would have to be measured again.
 
 What the next run must show
 ---------------------------

@@ -18,20 +18,6 @@ sdc = ["flow/fmc/fmc_func.sdc"]
 name = "shift"
 sdc = ["flow/fmc/fmc_shift.sdc"]
 
-# Scan chain ends in func
-# The chains carry no data in functional mode. The SDC times their ends on the chain's own clock
-# with no external delay, against the mean register arrival, so the ports keep a timed path and
-# the flow still repairs hold on the first link.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-
 # SRAMs
 # The kit ships no model for the two fakeram7 macros.
 [[macro]]

@@ -6,7 +6,7 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2). The first full pass has run: `make final` from synthesis to GDS, then `make signoff` with the whole `signoff run signoff/fmc.toml` in `func` and `shift` at SS, TT and FF and the project's own checks (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"; figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL. The detailed router runs only its first iteration, because a full run does not fit a working session on six threads within the machine's memory, so routing, DRC and LVS fail (18,179 router markers, 689 DRC markers beyond a stock block's, 1,840 shorts). Hold misses by 12.6 ps at FF on the first links of the scan chains, 115 pins exceed the 150 ps transition limit at SS, and two clock pins exceed 80 ps. No closing round on the routed database has run, and the next stepping's ECO has not started. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the run record "First synthesis of the FMC RTL" gives the breakdown.
+The design is **not signed off**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2). The first full pass has run: `make final` from synthesis to GDS, then `make signoff` with the whole `signoff run signoff/fmc.toml` in `func` and `shift` at SS, TT and FF and the project's own checks (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"; figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL. The detailed router runs only its first iteration, because a full run does not fit a working session on six threads within the machine's memory, so routing, DRC and LVS fail (18,179 router markers, 689 DRC markers beyond a stock block's, 1,840 shorts). Hold misses by 12.6 ps at FF on the first links of the scan chains, the scan chain ends have no port budget in `func`, 115 pins exceed the 150 ps transition limit at SS, and two clock pins exceed 80 ps. No closing round on the routed database has run, and the next stepping's ECO has not started. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the run record "First synthesis of the FMC RTL" gives the breakdown.
 
 Everything else that sign-off judges passed on that layout: the bench on the RTL and on both netlists, coverage, mutants, equivalence, the RTL match, structure, crossings, placement, macros, the grid, power, IR drop, parasitics, clocks, exceptions and the goals.
 
