@@ -169,6 +169,29 @@ The router's region query holds 4,368,126 V1 shapes, almost all of them the cuts
 
 The rail vias cost about a third of the router's memory and a little of its time, and nothing in violations. Fewer cuts between the rails (a wider cut pitch for the M1 to M2 connection) would let the router run on more threads within the machine's memory; the grid's IR drop would have to be measured again.
 
+A trial build with a wider rail-via pitch
+-----------------------------------------
+
+A second build, outside the committed flow, gave the M1 to M2 connection ``-cut_pitch {0.54 0.54}`` and ran the router on ten threads instead of six; every other script and setting was the flow's (build ``fmc_via``, from the same netlist). The rail vias fell from 4,032,184 cuts to 271,188, and the grid stage from 83 s to 21 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - The flow (six threads)
+     - Wider rail-via pitch (ten threads)
+   * - router's first iteration
+     - 68 min 6 s, peak 39.5 GB, 30,742 violations
+     - 42 min 22 s, peak 28.5 GB, 30,353 violations
+   * - timing on the extracted wires (the flow's)
+     - clk +4.5 ps, hold -10.0 ps at FF
+     - clk +2.6 ps, hold -10.9 ps at FF
+   * - IR drop (``signoff run --only grid,ir``)
+     - VDD 1.46%, VSS 2.29%
+     - VDD 1.45%, VSS 2.42%
+
+The grid still passes, and the static drop stays under 2.5%, with 0.08% to spare on VSS. That run of sign-off covered the grid and IR drop only. A pitch between the two would leave more margin; the memory saved is what lets the router's later iterations run on more threads.
+
 What the next run must show
 ---------------------------
 
