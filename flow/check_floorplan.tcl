@@ -17,8 +17,20 @@ read_db $build/place.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Outline
+# The die and core are the outline frozen with the RTL.
+set die [$block getDieArea]
+set outline [format "die %.3f x %.3f um, core %.3f x %.3f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+puts $outline
+set frozen [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {$core_width + 2 * $core_margin}] \
+    [expr {$core_height + 2 * $core_margin}] $core_width $core_height]
+if {$outline ne $frozen || $frozen ne "die 211.410 x 294.300 um, core 207.090 x 289.980 um"} {
+    finding "the outline is $outline, not the frozen die 211.410 x 294.300 um and core 207.090 x 289.980 um"
+}
+
 # Utilization at the floorplan
-# Counted as the outline was sized: cells and macros of the floorplan database over the core.
+# Cells and macros of the floorplan database over the core. The frozen outline was sized for the
+# target, so a netlist may fill it less, but not more.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build/floorplan.odb
 set area 0.0
@@ -30,11 +42,11 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $area / $core_area}]
 puts [format "utilization at the floorplan %.1f %%" $utilization]
-if {abs($utilization - 100 * $target_utilization) > 1.5} {
-    finding [format "utilization at the floorplan is %.1f %%, not %.0f %%" $utilization [expr {100 * $target_utilization}]]
+if {$utilization > 100 * $target_utilization + 1.5} {
+    finding [format "utilization at the floorplan is %.1f %%, over %.0f %%" $utilization [expr {100 * $target_utilization}]]
 }
 set aspect [expr {double([$core dy]) / [$core dx]}]
-puts [format "core %.2f x %.2f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
+puts [format "core aspect %.2f" $aspect]
 if {$aspect < 1.3 || $aspect > 1.5} {
     finding [format "core aspect ratio is %.2f, not about 1.4 with the long side north to south" $aspect]
 }

@@ -88,7 +88,22 @@ input_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Clocks, resets and test ports in func
+# South: scan chain ends in func, half the period of the chain's clock each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks, resets and test controls in func
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -123,3 +138,8 @@ min = 1000
 [[goal]]
 figure = "bench_verdict_latency_max"
 max = 11
+
+# Outline fixed at RTL freeze: 211.410 x 294.300 um
+[[goal]]
+figure = "die_area_um2"
+max = 62218

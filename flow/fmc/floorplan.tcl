@@ -61,14 +61,9 @@ if {[llength $unmapped]} {
 }
 
 # Outline
-# The core is sized for the target utilization from the scan netlist's cells and the macros, with
-# the long side north to south.
 lassign [areas] cell_area macro_area
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

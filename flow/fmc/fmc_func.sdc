@@ -63,13 +63,19 @@ set_output_delay {*}$management -max 800 [get_ports {ring_out_valid ring_out_fir
 set_output_delay {*}$management -min 0 [get_ports {ring_out_valid ring_out_first ring_out_last ring_out_data* drn_tvalid drn_tdata* drn_tkeep* drn_tlast}]
 
 # South: scan chain ends
-# The chains carry no data in functional mode, so their ends get a zero budget on the chain's own clock.
+# Half the period of the chain's own clock each way, chains 0 to 15 on clk and 16 and 17 on mgmt_clk
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core 0 $core_chain_in
-set_output_delay {*}$core 0 $core_chain_out
-set_input_delay {*}$management 0 [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay {*}$management 0 [get_ports {scan_out[16] scan_out[17]}]
+set management_chain_in [get_ports {scan_in[16] scan_in[17]}]
+set management_chain_out [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay {*}$core -max 471.7 $core_chain_in
+set_input_delay {*}$core -min 0 $core_chain_in
+set_output_delay {*}$core -max 471.7 $core_chain_out
+set_output_delay {*}$core -min 0 $core_chain_out
+set_input_delay {*}$management -max 1000 $management_chain_in
+set_input_delay {*}$management -min 0 $management_chain_in
+set_output_delay {*}$management -max 1000 $management_chain_out
+set_output_delay {*}$management -min 0 $management_chain_out
 
 # Clock domain crossings
 # The two clocks are asynchronous. They cross only through two-stage synchronizers, on Gray-coded FIFO pointers, and through FIFO words that those pointers qualify.

@@ -23,9 +23,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set clock_period 943.4
 
 # Floorplan
-set target_utilization 0.52
-set aspect_ratio 1.4
+# The outline was frozen with the RTL. It is derived in the plan (Floorplan, Outline): 52%
+# utilization of the scan netlist's cells and the macros, 1.4 to 1, on whole sites and rows.
+set core_width 207.090
+set core_height 289.980
 set core_margin 2.16
+set target_utilization 0.52
 set macro_halo 1.0
 set west_strip 20
 set lookup_channel 35
