@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute fill final images \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close fill final images \
 	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -79,8 +79,11 @@ groute: repair
 droute: groute
 	$(call stage,droute,$(BUILD)/groute.odb flow/fmc/droute.tcl $(SETUP),$(OPENROAD) flow/fmc/droute.tcl,$(BUILD)/droute.odb)
 
-fill: droute
-	$(call stage,fill,$(BUILD)/droute.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
+close: droute
+	$(call stage,close,$(BUILD)/droute.odb flow/fmc/close.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/close.tcl,$(BUILD)/close.odb)
+
+fill: close
+	$(call stage,fill,$(BUILD)/close.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)

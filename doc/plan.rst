@@ -490,9 +490,24 @@ The outline is a rectangle of about 1.4 to 1, long side north to south, sized fo
    width     = sqrt(53,697 / 1.4) = 195.8 um
    height    = 1.4 x 195.8        = 274.2 um
 
-The standard-cell area ``A_cells`` of 9,000 um2 is the plan's estimate for about 49,000 cells. It stands until the trial synthesis run (recorded in runs) gives the real figure, and the floorplan script computes the outline from the netlist by the formula above. The outline is frozen at RTL freeze. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and the floorplan script sizes the core on the latter: 207.1 by 290.3 um (die 211.5 by 294.6 um) at 51.9%. That outline stood until RTL freeze.
+The standard-cell area ``A_cells`` of 9,000 um2 was the plan's estimate for about 49,000 cells, until trial synthesis gave the real figure. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and a core of 207.1 by 290.3 um at 51.9%.
 
-The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. Its synthesis gives 12,289 um2 of cells with scan flops, and the frozen outline is a core of 207.090 by 289.980 um in a die of 211.410 by 294.300 um (62,218 um2) at 52.0%. After the freeze an RTL change needs a reason from a report, a review or a failing test. In the frozen core the macros take 32% and the standard cells 20%, so the cells fill about 30% of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
+The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. The outline was frozen with it, from that synthesis:
+
+.. code-block:: text
+
+   A_cells   = 12,289 um2 (65,917 cells, scan flops included)
+   core area = (18,923 + 12,289) / 0.52 = 60,023 um2
+   width     = sqrt(60,023 / 1.4) = 207.06 um, up to whole 0.054 um sites = 207.090 um
+   height    = 1.4 x 207.090 = 289.93 um, up to whole 0.270 um rows = 289.980 um
+   die       = core + 2 x 2.16 um margin = 211.410 x 294.300 um (62,218 um2)
+
+The floorplan script takes the core as these fixed numbers (``core_width`` and ``core_height`` in ``flow/fmc/setup.tcl``), so a change of synthesis or repair cannot move the outline, and the CI floorplan check holds the die and core to them. A netlist may fill the frozen core less than 52%, but not more. After the freeze an RTL change needs a reason from a report, a review or a failing test. In the frozen core the macros take 32% and the standard cells 20%, so the cells fill about 30% of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan's estimate of about 49,000 cells counted the state the specification fixes as SRAM or as a few registers per lane. Synthesis of the frozen RTL gives 65,917 standard cells (an earlier RTL gave 66,036, with the breakdown in run record "First synthesis of the FMC RTL"), because the delay line, the mirror staging, the tracker ages, the policers and the asynchronous FIFOs are built from flops: 21,966 flops, with their hold multiplexers and the logic around them. The corrected planned size of the level is therefore about 66,000 cells at synthesis and about 92,000 in the final layout, after the clock trees, the hold and repair buffers, taps and the scan chain links. The level's planned-size ceiling in the limits (98,000 cells) is applied by the size check to the synthesized count with its own ratio.
 
 Regions
 ~~~~~~~
@@ -590,6 +605,31 @@ We share the 17.5 mV between the levels of the grid:
      - the thinnest metal, carrying only standard-cell current over half a strap pitch to the nearest M5 via
 
 signoff reports the total drop only. The split sets the strap pitches, and a hot spot is traced back to the level that overran its share. The 100 mW total is an estimate until the workload run gives the activity for power.
+
+The bumps are 16 um pads in eight columns, 20 to 28 um apart across the die. A column holds one rail, and its pads stand every 50 um, at 25 to 275 um north ("long" columns, six pads) or at 50 to 250 um ("short" columns, five pads), so that the pads of neighbouring columns are staggered and at least 32 um apart. From west to east the columns are VDD long, VSS short, VSS long, VDD short, VDD long, VSS short, VSS long and VDD short, which gives each rail 22 pads, two columns that reach the north and south edges, and a column near each of the west and east edges. Each pad feeds the two M9 straps of its rail beneath it.
+
+An earlier layout had 24 VDD pads in rows at 25 to 275 um and 20 VSS pads in rows at 50 to 250 um. It left VSS 44 um short of the north and south edges, and the lookup cluster in the south-west corner drew its VSS current from pads 37 um away. Measured on the same routed trial database (M1 to M2 rail vias every 0.54 um), the two layouts and two others compare as follows (``signoff run --only ir``, static, TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump layout
+     - VDD drop
+     - VSS drop
+   * - rows by rail (earlier)
+     - 1.45%
+     - 2.42%
+   * - columns by rail, as above
+     - 1.65%
+     - 1.71%
+   * - rails alternating in staggered rows
+     - 1.69%
+     - 2.06%
+   * - rows by rail, rails exchanged in the east half
+     - 1.75%
+     - 2.31%
+
+The columns leave 0.85% of margin on VDD and 0.79% on VSS. The rails and their M1 to M2 vias are the grid's finest level. The vias stand one every 0.54 um along each rail instead of the kit's default pitch, which gave four million cuts and held about a third of the detailed router's memory.
 
 Targets and margins
 -------------------

@@ -70,31 +70,32 @@ scheme = "qualified"
 from = ["u_drn.u_record_fifo.g_entry[*].entry_data", "u_drn.u_message_fifo.g_entry[*].entry_data", "u_ring.u_command_fifo.g_entry[*].entry_data"]
 reason = "FIFO entries, read only once the synchronized write pointer has passed them"
 
-# Bumps: each rail every 50 um, fed on the M9 straps under its 16 um pad
+# Bumps: 16 um pads in eight columns, each rail every 50 um in its own column, with both rails'
+# columns reaching the north and south edges. Each pad feeds the two M9 straps of its rail under it.
 [power]
 sources.VDD = [
-  ["M9", 24.160, 25.0], ["M9", 32.160, 25.0], ["M9", 72.160, 25.0], ["M9", 80.160, 25.0],
-  ["M9", 120.160, 25.0], ["M9", 128.160, 25.0], ["M9", 168.160, 25.0], ["M9", 176.160, 25.0],
-  ["M9", 24.160, 75.0], ["M9", 32.160, 75.0], ["M9", 72.160, 75.0], ["M9", 80.160, 75.0],
-  ["M9", 120.160, 75.0], ["M9", 128.160, 75.0], ["M9", 168.160, 75.0], ["M9", 176.160, 75.0],
-  ["M9", 24.160, 125.0], ["M9", 32.160, 125.0], ["M9", 72.160, 125.0], ["M9", 80.160, 125.0],
-  ["M9", 120.160, 125.0], ["M9", 128.160, 125.0], ["M9", 168.160, 125.0], ["M9", 176.160, 125.0],
-  ["M9", 24.160, 175.0], ["M9", 32.160, 175.0], ["M9", 72.160, 175.0], ["M9", 80.160, 175.0],
-  ["M9", 120.160, 175.0], ["M9", 128.160, 175.0], ["M9", 168.160, 175.0], ["M9", 176.160, 175.0],
-  ["M9", 24.160, 225.0], ["M9", 32.160, 225.0], ["M9", 72.160, 225.0], ["M9", 80.160, 225.0],
-  ["M9", 120.160, 225.0], ["M9", 128.160, 225.0], ["M9", 168.160, 225.0], ["M9", 176.160, 225.0],
-  ["M9", 24.160, 275.0], ["M9", 32.160, 275.0], ["M9", 72.160, 275.0], ["M9", 80.160, 275.0],
-  ["M9", 120.160, 275.0], ["M9", 128.160, 275.0], ["M9", 168.160, 275.0], ["M9", 176.160, 275.0],
+  ["M9", 16.160, 25.0], ["M9", 24.160, 25.0], ["M9", 112.160, 25.0], ["M9", 120.160, 25.0],
+  ["M9", 88.160, 50.0], ["M9", 96.160, 50.0], ["M9", 184.160, 50.0], ["M9", 192.160, 50.0],
+  ["M9", 16.160, 75.0], ["M9", 24.160, 75.0], ["M9", 112.160, 75.0], ["M9", 120.160, 75.0],
+  ["M9", 88.160, 100.0], ["M9", 96.160, 100.0], ["M9", 184.160, 100.0], ["M9", 192.160, 100.0],
+  ["M9", 16.160, 125.0], ["M9", 24.160, 125.0], ["M9", 112.160, 125.0], ["M9", 120.160, 125.0],
+  ["M9", 88.160, 150.0], ["M9", 96.160, 150.0], ["M9", 184.160, 150.0], ["M9", 192.160, 150.0],
+  ["M9", 16.160, 175.0], ["M9", 24.160, 175.0], ["M9", 112.160, 175.0], ["M9", 120.160, 175.0],
+  ["M9", 88.160, 200.0], ["M9", 96.160, 200.0], ["M9", 184.160, 200.0], ["M9", 192.160, 200.0],
+  ["M9", 16.160, 225.0], ["M9", 24.160, 225.0], ["M9", 112.160, 225.0], ["M9", 120.160, 225.0],
+  ["M9", 88.160, 250.0], ["M9", 96.160, 250.0], ["M9", 184.160, 250.0], ["M9", 192.160, 250.0],
+  ["M9", 16.160, 275.0], ["M9", 24.160, 275.0], ["M9", 112.160, 275.0], ["M9", 120.160, 275.0],
 ]
 sources.VSS = [
-  ["M9", 44.160, 50.0], ["M9", 52.160, 50.0], ["M9", 92.160, 50.0], ["M9", 100.160, 50.0],
-  ["M9", 148.160, 50.0], ["M9", 156.160, 50.0], ["M9", 196.160, 50.0], ["M9", 204.160, 50.0],
-  ["M9", 44.160, 100.0], ["M9", 52.160, 100.0], ["M9", 92.160, 100.0], ["M9", 100.160, 100.0],
-  ["M9", 148.160, 100.0], ["M9", 156.160, 100.0], ["M9", 196.160, 100.0], ["M9", 204.160, 100.0],
-  ["M9", 44.160, 150.0], ["M9", 52.160, 150.0], ["M9", 92.160, 150.0], ["M9", 100.160, 150.0],
-  ["M9", 148.160, 150.0], ["M9", 156.160, 150.0], ["M9", 196.160, 150.0], ["M9", 204.160, 150.0],
-  ["M9", 44.160, 200.0], ["M9", 52.160, 200.0], ["M9", 92.160, 200.0], ["M9", 100.160, 200.0],
-  ["M9", 148.160, 200.0], ["M9", 156.160, 200.0], ["M9", 196.160, 200.0], ["M9", 204.160, 200.0],
-  ["M9", 44.160, 250.0], ["M9", 52.160, 250.0], ["M9", 92.160, 250.0], ["M9", 100.160, 250.0],
-  ["M9", 148.160, 250.0], ["M9", 156.160, 250.0], ["M9", 196.160, 250.0], ["M9", 204.160, 250.0],
+  ["M9", 60.160, 25.0], ["M9", 68.160, 25.0], ["M9", 156.160, 25.0], ["M9", 164.160, 25.0],
+  ["M9", 36.160, 50.0], ["M9", 44.160, 50.0], ["M9", 132.160, 50.0], ["M9", 140.160, 50.0],
+  ["M9", 60.160, 75.0], ["M9", 68.160, 75.0], ["M9", 156.160, 75.0], ["M9", 164.160, 75.0],
+  ["M9", 36.160, 100.0], ["M9", 44.160, 100.0], ["M9", 132.160, 100.0], ["M9", 140.160, 100.0],
+  ["M9", 60.160, 125.0], ["M9", 68.160, 125.0], ["M9", 156.160, 125.0], ["M9", 164.160, 125.0],
+  ["M9", 36.160, 150.0], ["M9", 44.160, 150.0], ["M9", 132.160, 150.0], ["M9", 140.160, 150.0],
+  ["M9", 60.160, 175.0], ["M9", 68.160, 175.0], ["M9", 156.160, 175.0], ["M9", 164.160, 175.0],
+  ["M9", 36.160, 200.0], ["M9", 44.160, 200.0], ["M9", 132.160, 200.0], ["M9", 140.160, 200.0],
+  ["M9", 60.160, 225.0], ["M9", 68.160, 225.0], ["M9", 156.160, 225.0], ["M9", 164.160, 225.0],
+  ["M9", 36.160, 250.0], ["M9", 44.160, 250.0], ["M9", 132.160, 250.0], ["M9", 140.160, 250.0],
+  ["M9", 60.160, 275.0], ["M9", 68.160, 275.0], ["M9", 156.160, 275.0], ["M9", 164.160, 275.0],
 ]

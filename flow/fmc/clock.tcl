@@ -211,6 +211,107 @@ report_worst_slack -max
 puts "slow tree nets split: [split_slow_nets 55.0]"
 estimate_parasitics -placement
 
+# Long clock stubs
+# A branch buffer of the gate tree can end up beside a macro, on the far side from its loads. One
+# such net ran 92 um from its BUFx24 to two leaf buffers beyond the mirror banks. The placement
+# estimate gave 48 ps at SS, but the router took it around the banks on 149 um of wire, and it
+# came out at 116 ps. A load farther than 60 um from its driver is therefore reached through
+# repeaters about every 60 um, each set clear of the macros.
+proc clear_of_macros {x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set margin [ord::microns_to_dbu 1.5]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
+    set inside {{x y boxes} {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                return $box
+            }
+        }
+        return ""
+    }}
+    for {set step 0} {$step < 4} {incr step} {
+        set box [apply $inside $x $y $boxes]
+        if {$box eq ""} break
+        lassign $box x0 y0 x1 y1
+        set best ""
+        foreach exit [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+            lassign $exit ex ey
+            if {$ex < [$core xMin] || $ex > [$core xMax] - 5000 || $ey < [$core yMin] || $ey > [$core yMax] - 1000} continue
+            set cost [expr {abs($ex - $x) + abs($ey - $y) + ([apply $inside $ex $ey $boxes] eq "" ? 0 : 1000000)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $ex $ey]
+            }
+        }
+        lassign $best cost x y
+    }
+    return [list $x $y]
+}
+
+proc repeat_long_stubs {limit} {
+    global stub_count
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set repeated 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] dx dy
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [$iterm getBBox]
+            if {abs([$pin xMin] - $dx) + abs([$pin yMin] - $dy) > $limit} {
+                lappend far [list [$pin xMin] [$pin yMin] $iterm]
+            }
+        }
+        if {![llength $far]} continue
+        foreach group [split_sinks $far 1000 [ord::microns_to_dbu 40]] {
+            set tx [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+            set ty [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            set count [expr {max(1, int(ceil(double(abs($tx - $dx) + abs($ty - $dy)) / $limit)) - 1)}]
+            set source $net
+            for {set index 1} {$index <= $count} {incr index} {
+                set fraction [expr {double($index) / ($count + 1)}]
+                lassign [clear_of_macros [expr {round($dx + ($tx - $dx) * $fraction)}] \
+                    [expr {round($dy + ($ty - $dy) * $fraction)}]] x y
+                set repeater [odb::dbInst_create $block $master clock_stub_repeater_[incr stub_count]]
+                $repeater setLocation $x $y
+                $repeater setPlacementStatus PLACED
+                [$repeater findITerm A] connect $source
+                set source [odb::dbNet_create $block clock_stub_net_$stub_count]
+                $source setSigType CLOCK
+                [$repeater findITerm Y] connect $source
+            }
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $source
+            }
+            incr repeated
+        }
+    }
+    return $repeated
+}
+
+set stub_count 0
+puts "long clock stubs repeated: [repeat_long_stubs [ord::microns_to_dbu 60]]"
+estimate_parasitics -placement
+
 # Latency balance
 # The gated registers, behind a gate copy and its own leaf buffer, come out about 60 ps later
 # than the free tree at SS, while port budgets count from the mean register arrival and most
@@ -515,6 +616,8 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     report_worst_slack -max
     puts "slow tree nets split after the SRAM taps: [split_slow_nets 55.0]"
+    estimate_parasitics -placement
+    puts "long clock stubs repeated after the SRAM taps: [repeat_long_stubs [ord::microns_to_dbu 60]]"
     estimate_parasitics -placement
     report_worst_slack -max
     set short 0

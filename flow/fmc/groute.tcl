@@ -31,14 +31,32 @@ global_route -congestion_report_file $reports/groute_congestion.rpt -verbose
 
 # Repair on the global routes
 # Long nets routed on M2 and M3 came out up to 300 ps slower than their placement estimate.
-# The incremental router stopped on its first update after a transition repair here, with an
-# edge usage of 65535 (GRT-0229, an underflow), so transition is repaired only before routing.
+# Each repair runs on the live global routes, and the cells it adds are then legalized and
+# their nets routed again in an incremental session, as in the stock flow. The first full pass
+# called repair_design inside an incremental session and stopped with GRT-0229 (edge usage
+# 65535); in this order it has not recurred.
 estimate_parasitics -global_routing
+repair_design -slew_margin 30
 global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_design -slew_margin 30
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
+
+# Hold after legalization
+# Legalization and the rerouted nets took up to 17 ps of hold at FF from the repair's own
+# figure in the first full pass, so hold is checked again on the new routes.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_hold.rpt
 save_stage groute
 
 # Timing on the global routes
@@ -52,6 +70,7 @@ foreach clock {clk mgmt_clk} {
     }
 }
 report_path_classes $reports/groute_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/groute_drv.txt
 flush $record
 
 # Antennas

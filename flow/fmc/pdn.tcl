@@ -24,7 +24,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
+# The M1 to M2 rail vias stand one every 0.54 um along each rail. At the default pitch they were
+# four million cuts, which held a third of the detailed router's memory. The static drop at this
+# pitch is given in the plan (Power).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules of

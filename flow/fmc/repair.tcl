@@ -23,15 +23,15 @@ estimate_parasitics -placement
 
 # Repair
 # Data transition is repaired toward 100 ps, because the next stepping's limit is 100 ps.
-# Hold is repaired with 5 ps beyond the 5 ps uncertainty, so that the scan links and the
-# SRAM pins also hold at the next stepping's 10 ps.
+# Hold is repaired with 10 ps beyond the 5 ps uncertainty. Routing took up to 17 ps of hold
+# from the estimate at FF in the first full pass, and the next stepping's uncertainty is 10 ps.
 repair_design -slew_margin 30
 repair_timing -setup -setup_margin 5
 # One round of hold repair stops with some thousand endpoints left (RSZ-0064), and a second
 # round clears them. The scan links take about 16,000 hold buffers in all, near the default cap
 # of 20% of the instances, so the cap is raised to 30%.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -50,7 +50,5 @@ set place_density 0.58
 set cell_padding 1
 
 # Detailed routing
-# The router's last iteration, counting from 0. Its first iteration took 68 minutes on six
-# threads and left 30,742 violations, and its next two rip up and reroute every net again, so
-# within a working session the flow keeps the state after the first.
-set droute_end_iter 0
+# Twelve threads leave three cores and about 15 GB of the machine to the rest.
+set droute_threads 12
