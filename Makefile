@@ -121,9 +121,10 @@ check-reset: fill
 
 # Sign-off from a clean checkout: the command, then the own checks. Either failing fails the target.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff: final
 	@status=0; \
-	signoff run signoff/fmc.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	MAKE="$(MAKE)" flow/own_checks.sh || status=1; \
 	exit $$status

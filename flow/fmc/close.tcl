@@ -106,6 +106,7 @@ global_route -end_incremental -congestion_report_file $reports/close_congestion.
 
 # Detailed route of the changed nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $droute_threads
 detailed_route \
     -output_drc $reports/close_drc.rpt \
     -verbose 1
@@ -114,6 +115,7 @@ puts $record "detailed route violations after the closing round $violations"
 save_stage close
 
 # Timing after the round
+set_thread_count $threads
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/close.spef
 foreach corner {ss ff} {

@@ -44,19 +44,22 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repaired.rpt
 
-# Hold after legalization
+# Timing after legalization
 # Legalization and the rerouted nets took up to 17 ps of hold at FF from the repair's own
-# figure in the first full pass, so hold is checked again on the new routes.
+# figure in the first full pass, so both checks run again on the new routes. No transition
+# repair follows the timing repair. With one there, the reset's long wires to the clock gate
+# copies ended in chains of small buffers, and their enables missed setup by 51 ps where the
+# setup repair had left 7 ps.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 save_stage groute
 
 # Timing on the global routes
