@@ -156,3 +156,23 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 30,742 router violations; sign-off: 18,179 router markers, 689 DRC markers, 1,840 shorts
      - 16,446 (6,535 hold buffers, 2.9%)
      - 2026-12-25-first-full-pass
+   * - 2026-12-26
+     - bump columns, rail vias every 0.54 um, 10 ps hold margin, global route stage with a transition repair after the timing repair
+     - detailed route, stopped in its first iteration
+     - -51.4 / +254.7 on the global routes
+     - not recorded
+     - +10.0 ps at FF on the global routes
+     - 0
+     - not recorded
+     - not recorded
+     - 2026-12-26-closure-pass
+   * - 2026-12-26
+     - same, global route stage without the late transition repair (0a36eb2), router to its own end on twelve threads
+     - detailed route, clean
+     - -5.7 / +254.7 on the global routes
+     - not recorded
+     - +10.0 ps at FF on the global routes
+     - 0
+     - 0 router violations after seven iterations (30,766 after the first)
+     - 16,533 after repair (9,119 hold buffers, 4.0%)
+     - 2026-12-26-closure-pass

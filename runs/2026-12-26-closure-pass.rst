@@ -1,0 +1,180 @@
+Closure pass: bump columns, sparse rail vias, the router to its end and a closing round
+=====================================================================================
+
+This pass took the frozen RTL (454ced6) from synthesis through routing again with the flow of commit 0a36eb2, on six threads and twelve for the detailed router, as ``make signoff SIGNOFF_FLAGS=--record``. A first try with the global route stage of commit 507ec18 was stopped at the router's first iteration (see below). It follows the first full pass (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"), whose open classes were routing, DRC, LVS, slack, transition, the scan chain ends' budget and two clock pins. Every figure rests on the fakerams' typical-only views, derated by 10%, and is an estimate where a path or the power touches an SRAM.
+
+What changed
+------------
+
+- The locked limits now give ``scan_in`` and ``scan_out`` a ``func`` budget of half the chain's clock period. The func SDC times them from the mean arrival of the chain's own clock at 471.7 ps (``clk``) and 1000 ps (``mgmt_clk``) each way, with a minimum of 0.
+- The floorplan takes the frozen core (207.090 by 289.980 um) as fixed numbers instead of sizing it from the netlist. The CI floorplan check holds the die and core to them.
+- The bumps stand in eight columns, and the M1 to M2 rail vias one every 0.54 um (see below).
+- The clock tree script repeats any clock load farther than 60 um from its driver, with repeaters set clear of the macros.
+- Hold is repaired with 10 ps of margin at every stage, and the global route stage repairs transition on the live global routes and checks hold again after legalization.
+- The detailed router runs to its own end on twelve threads, and a new ``close`` stage repairs the routed database on extracted wires before fill.
+
+Bumps and rail vias
+-------------------
+
+In the first pass VSS dropped 2.29% against VDD's 1.46%. The drop map showed the worst VSS point at the south-west corner (20, 26 um), under the lookup cluster, whose nearest VSS pad stood 37 um away, while a VDD pad sat on the corner. VSS had 40 feed points against 48 and none within 44 um of the north and south edges. A trial database of the first pass's netlist, routed with rail vias every 0.54 um (run record of the first pass, "A wider M1-M2 rail-via pitch"), served to compare bump layouts with ``signoff run --only ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump layout (44 pads)
+     - VDD drop
+     - VSS drop
+   * - rows by rail: VDD at 25 to 275 um, VSS at 50 to 250 um (first pass)
+     - 1.45%
+     - 2.42%
+   * - rows by rail, rails exchanged east of the middle
+     - 1.75%
+     - 2.31%
+   * - rails alternating within staggered rows
+     - 1.69%
+     - 2.06%
+   * - both rails in every row, 24 um apart (48 pads)
+     - 1.45%
+     - 2.26%
+   * - columns by rail, VDD long, VSS short, VSS long, VDD short, and again
+     - 1.65%
+     - 1.71%
+
+The columns give each rail 22 pads, two columns that reach both the north and south edges, and a column near each side edge, with pads at least 32 um apart as before. They leave 0.85% and 0.79% of the 2.5% limit. The rail vias stay at 0.54 um, since that pitch leaves this margin and the kit's default of 0.054 um gave 4.0 million cuts that held about a third of the router's memory. A pitch between the two was not tried.
+
+Clock gates from synthesis (not adopted)
+----------------------------------------
+
+Yosys's ``clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4`` ahead of flop mapping, with each new gate's SE joined to ``scan_en`` at the floorplan, was built in a trial folder through repair and compared with the present netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Present netlist
+     - With clockgate
+   * - gates added / flops behind them
+     - none
+     - 130 / 3,417
+   * - cells at synthesis (AO21 among them)
+     - 65,917 (13,332)
+     - 60,942 (10,775)
+   * - cells and area after placement
+     - 77,486, 13,473 um2
+     - 71,592, 12,953 um2
+   * - global route demand of the placed cells
+     - 14.95%
+     - 13.81%
+   * - clock buffers from the tree builder
+     - 4,363
+     - 4,821
+   * - SRAM clock offset at FF after the tree (least)
+     - 42.1 ps
+     - 39.0 ps
+   * - cells, area and hold buffers after repair
+     - 90,338, 16,340 um2, 5,139
+     - 84,285, 15,962 um2, 4,740
+   * - clk insertion at SS after repair
+     - 246 to 473 ps
+     - 260 to 447 ps
+   * - clk setup at SS after repair
+     - +1.3 ps
+     - +5.9 ps
+   * - worst clock pin at SS after repair
+     - 58.7 ps
+     - 81.2 ps (``clock_split_7/A``)
+   * - power at SS, default activity (clock group)
+     - 201 mW (45.4 mW)
+     - 166 mW (43.3 mW)
+
+The pass converted 3,417 registers. The AO21 count fell by 2,557 only, so most of the 13,332 AO21 cells are not the hold multiplexers of gateable registers. The registers with both a synchronous reset and an enable (about 2,000) stayed ungated, and turning them into plain enable registers first (``dfflegalize`` and ``opt_merge``) did not change the count; the cause was not found. Ten of the 130 gates came out with their enable tied high after optimization and had to be removed at the floorplan, since OpenSTA passes no clock through such a gate. The change would cut the cells by about 7% and the power estimate by about a sixth, but it left one SRAM's clock offset under the 40 ps target and one clock pin over 80 ps at the tree, and the equivalence, gate-level bench and scan flush had not run on a gated netlist. It was not adopted for this pass, which needed its route to start within the session. These figures come from a trial folder with the flow of commit 5dbf9b5, that is, before this pass's grid, tree and repair changes.
+
+Clock tree
+----------
+
+In the first pass, ``clkbuf_leaf_96_clk/A`` and ``clkbuf_leaf_97_clk/A`` read 113 to 116 ps at every corner. Both hung on one net of the gate-copy tree, driven by a BUFx24 that the builder had placed 2.9 um west of the mirror banks, 86 and 92 um from the two leaves beyond them. The router took the net round the banks on 149 um of wire (25.9 fF), while the placement estimate had given 47 to 48 ps, under the 55 ps at which the tree script splits a net. The builder's 60 um buffer spacing covers its H-tree segments but not the last run to a leaf buffer. The tree script now gives every clock load farther than 60 um from its driver a BUFx24 repeater about every 60 um, each pushed out of any macro to its nearest free side. On the first pass's placement this repeated two nets and brought the two pins to 22.6 and 23.4 ps at SS on the placement estimate, with no clock pin over 60 ps. In this pass's tree it repeated four.
+
+Global route and repair
+-----------------------
+
+The first pass could not repair transition on the global routes: ``repair_design`` inside an incremental session stopped the router with GRT-0229 (an edge usage of 65535). Three attempts on copies of the first pass's databases, on four threads, did not reproduce it, so its cause was not found; the failing run had used seven threads. The stage now runs each repair on the live global routes, then legalizes and routes the changed nets in an incremental session, as the stock flow does.
+
+A first try of the new stage also repaired transition after the setup and hold repair. It ended at -51.4 ps of setup on the global routes, at the enables of the delay line's clock gate copies. The path runs from the synchronized reset ``u_reset.core_ready`` through its fanout tree and then seven small buffers in series on one long wire, while the gate copies' clock arrives early. The setup repair before it had left -7.2 ps. The route was stopped before its first iteration ended, and the stage now repairs setup and hold twice (after the first legalization too) with no transition repair after them. It took 1,971 s, most of it in single-threaded hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - global route
+     - no overflow; M2 37.4%, M3 49.6%, M4 to M7 5.1 to 25.0%; 1,146,718 um
+   * - transition repair
+     - 305 slew violations, 516 buffers in 287 nets
+   * - setup and hold repair
+     - 207 setup endpoints (-110.9 ps at a gate copy's enable) to 3 left at -7.2 ps; 1,759 hold endpoints, 1,819 buffers
+   * - after legalization
+     - 7 setup endpoints (2 buffers), 2 hold endpoints (2 buffers)
+   * - on the final global routes
+     - clk setup -5.7 ps (SS), hold +28.1 ps (SS) and +10.0 ps (FF); mgmt_clk +254.7 ps, hold +10.0 ps (FF); 68 pins over 150 ps
+
+The 68 pins over the transition limit are left to the closing round, which repairs on extracted wires.
+
+Detailed route
+--------------
+
+The router's first iteration on twelve threads, on the stopped try's global routes (the same placement and tree), took 35 min 1 s with a peak of 29.2 GB and ended with 30,703 violations, the same count as in the first pass with dense rail vias (30,742, 68 minutes, 39.5 GB on six threads). So the rail vias set the memory and, through it, the thread count, but not the violations:
+
+::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    467      0    786      0     37      0      6      0
+   EOL                  0      0   1074      0    182      0    201      0     38      0      5      0      0
+   Metal Spacing      126      0    595      0   1998      0    922      0    743      0     25      0      7
+   Recheck             19      0   4903      0   3386      0   1215      0    296      0     36      0      2
+   Short                0      1   1675     59    701     31    557     79    702     10     58      2      9
+   eolKeepOut           0      0   7710      0    780      0   1008      0    237      0     15      0      0
+
+We read the markers against the grid. Of the M2 markers, 15% lie within 45 nm of a row edge, where the M2 rails run and about a third of the M2 tracks lie, so the rails draw no more than their share. The M2 end-of-line keep-outs gather at 0.11 to 0.16 um into the row, where the cells' M1 pins are. Of the M3 and M4 markers, 3,537 of 10,950 (32%) lie within 0.5 um of an M5 strap pair, which covers 11% of the width, so the M2 to M5 via stacks under the straps, one at every rail crossing, draw about three times their share. 2,587 markers name VDD or VSS, 1,687 of them on M3. The grid under the M5 straps was not changed in this pass: each variant needs a first router iteration (35 minutes) to judge it, and the full route had to start within the session.
+
+The full route of this pass, on the stage's final global routes, ran to the router's own end on twelve threads and finished clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Kind
+     - Violations after it
+     - Time
+     - Peak memory
+   * - 0
+     - first route
+     - 30,766
+     - 36 min 38 s
+     - 29.5 GB
+   * - 1
+     - rip-up of every net
+     - 3,479
+     - 54 min 4 s
+     - 32.4 GB
+   * - 2
+     - rip-up of every net
+     - 1,986
+     - 32 min 48 s
+     - 32.4 GB
+   * - 3
+     - repair of marked tiles
+     - 56
+     - 16 min 32 s
+     - 32.4 GB
+   * - 4 and 5
+     - guide tiles
+     - 2 and 2
+     - 2 min 17 s, 45 s
+     - 32.4 GB
+   * - 6
+     - stubborn tiles
+     - 0
+     - 4 min 49 s
+     - 32.4 GB
+
+In all 2 h 27 min 57 s of wall time and 26 h 52 min of CPU (the stage 8,914 s with reading and saving), 962.6 mm of wire and 1,054,192 vias. The peak of 32.4 GB on twelve threads leaves about 15 GB of the machine. The first-iteration count did not change with the grid, and the router cleared it in its own iterations, so the first pass's route was unfinished for lack of time and memory, not for a cause in the layout.

@@ -6,9 +6,9 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2). The first full pass has run: `make final` from synthesis to GDS, then `make signoff` with the whole `signoff run signoff/fmc.toml` in `func` and `shift` at SS, TT and FF and the project's own checks (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"; figures in `runs/signoff.csv`). Its verdict is SIGNOFF FAIL. The detailed router runs only its first iteration, because a full run does not fit a working session on six threads within the machine's memory, so routing, DRC and LVS fail (18,179 router markers, 689 DRC markers beyond a stock block's, 1,840 shorts). Hold misses by 12.6 ps at FF on the first links of the scan chains, the scan chain ends have no port budget in `func`, 115 pins exceed the 150 ps transition limit at SS, and two clock pins exceed 80 ps. No closing round on the routed database has run, and the next stepping's ECO has not started. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the run record "First synthesis of the FMC RTL" gives the breakdown.
+The design is **not signed off**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), now fixed in the floorplan script. The first full pass ended SIGNOFF FAIL with an unfinished detailed route (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"; figures in `runs/signoff.csv`), and the table below still gives its figures. A second pass on the flow of commit 0a36eb2 (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round") gives both rails' bumps alike, spaces the M1 to M2 rail vias at 0.54 um, repairs hold with 10 ps of margin, and routes to the router's own end: 0 violations after seven iterations, in 2 h 28 min on twelve threads at a peak of 32.4 GB. Its closing round, fill, GDS and the whole sign-off run had not finished when this was written, so none of its sign-off figures is given here yet. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
-Everything else that sign-off judges passed on that layout: the bench on the RTL and on both netlists, coverage, mutants, equivalence, the RTL match, structure, crossings, placement, macros, the grid, power, IR drop, parasitics, clocks, exceptions and the goals.
+Everything else that sign-off judges passed on the first pass's layout: the bench on the RTL and on both netlists, coverage, mutants, equivalence, the RTL match, structure, crossings, placement, macros, the grid, power, IR drop, parasitics, clocks, exceptions and the goals.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
@@ -59,4 +59,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification and the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make route`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with repair on its routes, `droute` the detailed router's first pass, `route` its repair pass from those routes, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The flow runs on six threads unless `THREADS` says otherwise, and a stage's result can differ at another thread count.
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, transition, hold and setup repair, incremental global and detailed routing), `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count.
