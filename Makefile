@@ -79,11 +79,14 @@ groute: repair
 droute: groute
 	$(call stage,droute,$(BUILD)/groute.odb flow/fmc/droute.tcl $(SETUP),$(OPENROAD) flow/fmc/droute.tcl,$(BUILD)/droute.odb)
 
+# Closing round on the routed database. It is not yet part of the chain to fill: its detailed
+# route of the changed nets raised over a million markers within a third of its first iteration
+# and reached 39 GB, and was stopped.
 close: droute
 	$(call stage,close,$(BUILD)/droute.odb flow/fmc/close.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/close.tcl,$(BUILD)/close.odb)
 
-fill: close
-	$(call stage,fill,$(BUILD)/close.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
+fill: droute
+	$(call stage,fill,$(BUILD)/droute.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)

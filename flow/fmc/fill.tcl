@@ -5,7 +5,7 @@ source flow/lib/platform.tcl
 set_thread_count $threads
 source flow/lib/report.tcl
 
-load_stage close {SS FF}
+load_stage droute {SS FF}
 set ::clock_tree_built 1
 read_constraints flow/fmc/fmc_func.sdc
 unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -15,7 +15,7 @@ file mkdir $reports
 set record [open $build/route.txt w]
 
 # Violations left by the router
-set violations [regexp -all -line {^violation type} [read [set file [open $reports/close_drc.rpt]]][close $file]]
+set violations [regexp -all -line {^violation type} [read [set file [open $reports/droute_drc.rpt]]][close $file]]
 puts $record "detailed route violations $violations"
 
 # Fill and supplies
