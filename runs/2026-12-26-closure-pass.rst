@@ -1,7 +1,7 @@
 Closure pass: bump columns, sparse rail vias, the router to its end and a closing round
 =====================================================================================
 
-This pass took the frozen RTL (454ced6) from synthesis through routing again with the flow of commit 0a36eb2, on six threads and twelve for the detailed router, as ``make signoff SIGNOFF_FLAGS=--record``. A first try with the global route stage of commit 507ec18 was stopped at the router's first iteration (see below). It follows the first full pass (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"), whose open classes were routing, DRC, LVS, slack, transition, the scan chain ends' budget and two clock pins. Every figure rests on the fakerams' typical-only views, derated by 10%, and is an estimate where a path or the power touches an SRAM.
+This pass took the frozen RTL (454ced6) from synthesis to GDS again, on six threads and twelve for the detailed router, and then ran ``make signoff SIGNOFF_FLAGS=--record``. The stages up to the detailed route ran with the flow of commit 0a36eb2 and fill, GDS and sign-off with that of 7803420, whose files for the earlier stages are the same. A first try with the global route stage of commit 507ec18 was stopped at the router's first iteration, and a closing round on the routed database was stopped in its detailed route (both below). It follows the first full pass (run record "First full pass: padded placement, the router's first iteration, GDS and the whole sign-off run"), whose open classes were routing, DRC, LVS, slack, transition, the scan chain ends' budget and two clock pins. Every figure rests on the fakerams' typical-only views, derated by 10%, and is an estimate where a path or the power touches an SRAM.
 
 What changed
 ------------
@@ -10,13 +10,13 @@ What changed
 - The floorplan takes the frozen core (207.090 by 289.980 um) as fixed numbers instead of sizing it from the netlist. The CI floorplan check holds the die and core to them.
 - The bumps stand in eight columns, and the M1 to M2 rail vias one every 0.54 um (see below).
 - The clock tree script repeats any clock load farther than 60 um from its driver, with repeaters set clear of the macros.
-- Hold is repaired with 10 ps of margin at every stage, and the global route stage repairs transition on the live global routes and checks hold again after legalization.
-- The detailed router runs to its own end on twelve threads, and a new ``close`` stage repairs the routed database on extracted wires before fill.
+- Hold is repaired with 10 ps of margin at every stage, and the global route stage repairs transition on the live global routes and checks setup and hold again after legalization.
+- The detailed router runs to its own end on twelve threads. A new ``close`` stage, meant to repair the routed database on extracted wires, stays outside the chain to fill (below).
 
 Bumps and rail vias
 -------------------
 
-In the first pass VSS dropped 2.29% against VDD's 1.46%. The drop map showed the worst VSS point at the south-west corner (20, 26 um), under the lookup cluster, whose nearest VSS pad stood 37 um away, while a VDD pad sat on the corner. VSS had 40 feed points against 48 and none within 44 um of the north and south edges. A trial database of the first pass's netlist, routed with rail vias every 0.54 um (run record of the first pass, "A wider M1-M2 rail-via pitch"), served to compare bump layouts with ``signoff run --only ir``:
+In the first pass VSS dropped 2.29% against VDD's 1.46%. The drop map showed the worst VSS point at the south-west corner (20, 26 um), under the lookup cluster, whose nearest VSS pad stood 37 um away, while a VDD pad sat on the corner. VSS had 40 feed points against 48 and none within 44 um of the north and south edges. A trial database of the first pass's netlist, routed with rail vias every 0.54 um (first pass run record, section "A trial build with a wider rail-via pitch"), served to compare bump layouts with ``signoff run --only ir``:
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,77 @@ The full route of this pass, on the stage's final global routes, ran to the rout
      - 32.4 GB
 
 In all 2 h 27 min 57 s of wall time and 26 h 52 min of CPU (the stage 8,914 s with reading and saving), 962.6 mm of wire and 1,054,192 vias. The peak of 32.4 GB on twelve threads leaves about 15 GB of the machine. The first-iteration count did not change with the grid, and the router cleared it in its own iterations, so the first pass's route was unfinished for lack of time and memory, not for a cause in the layout.
+
+Closing round
+-------------
+
+On the flow's own extraction of the clean route, setup was -0.5 ps at SS and hold -5.0 ps at SS and -14.9 ps at FF on ``clk`` (``mgmt_clk`` +289.3 ps, hold +6.6 ps at FF), so routing took about 25 ps of hold at FF from the global-route estimate. The ``close`` stage repaired on those wires: 39 transition violations (42 buffers in 36 nets), 2,677 hold endpoints at 10 ps of margin (2,123 buffers) and one setup endpoint (a pin swap), and legalized the 2,170 new or resized cells with every other cell locked. Its detailed route of the changed nets then went wrong: 1,354,833 markers at 30% of the first iteration, against none at 20%, and 39 GB of memory, where the whole route had peaked at 32.4 GB. It was stopped before the machine ran out of memory, and the cause was not found in this session. The route had read 1,073,448 guides and assigned tracks to every net, as a first route does, so the router may have routed all nets again on top of their kept wires, but that was not checked. Fill, GDS and sign-off therefore follow the clean route directly, and ``make close`` is a target of its own, outside the chain.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the clean route gave SIGNOFF FAIL, with only slack and electrical open. Routing, DRC, LVS and sdc failed solely because ``signoff/pending`` still listed them ("nothing fails under the pending row"); those rows are now removed. The run took 1,593 s on eight jobs. Lock read N/A there, because the run was made from a copy of the checkout outside the repository's folder; CI compares it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First full pass
+     - Closure pass
+   * - routing
+     - 18,179 markers, 2,851 shorts
+     - passes
+   * - drc (beyond a stock block's)
+     - 689 markers on 132 of 660 windows
+     - passes (104,904 markers in 15 rules that stock blocks also break, not judged)
+   * - lvs (traced)
+     - 1,840 shorts
+     - passes
+   * - sdc
+     - scan chain ends without a func budget
+     - passes
+   * - setup, clk, SS
+     - +7.7 ps
+     - -9.7 ps, 3 endpoints (``tap_valid`` to ``u_tap.beat_count[6]``)
+   * - hold, FF / TT / SS
+     - -12.6 ps (118) / -2.2 ps (3) / +7.4 ps
+     - -14.9 ps (565) / -10.1 ps (50) / -5.0 ps (5)
+   * - transition over 150 ps, SS
+     - 115 pins, worst 213.4 ps
+     - 77 pins, worst 209.1 ps (``_069758_/A1``)
+   * - static IR drop, VDD / VSS
+     - 1.46% / 2.29%
+     - 1.64% / 1.58%
+   * - power (stated SRAM power, an estimate)
+     - 136.4 mW
+     - 136.0 mW
+   * - cell area, wire
+     - 16,446 um2, 974 mm
+     - 16,772 um2, 963 mm
+
+The worst hold paths run from ``rsp_data`` registers to the drain FIFO's entries, within ``clk``, and the same figures appear in ``func`` and ``shift``. Routing took about 25 ps of hold at FF from the global-route estimate (+10.0 ps there), more than the 10 ps margin given before routing. Without a working closing round these misses stand.
+
+The project's own checks all passed on this layout: clock transition (33,545 pins, worst 62.1 ps at SS at ``clkbuf_leaf_128_clk_regs/A``), port register skew (24.8 ps at SS and 22.0 ps at FF on ``clk``, 8.9 and 9.6 ps on ``mgmt_clk``), SRAM clock offset (at least 48.6 ps at FF and 71.9 ps at SS), SLVT (779 of 96,150 cells, 0.8%), hold buffers (10,940, 4.8% of cell area), the scan flush (18 chains, 21,966 flops, 239 s) and the four-state reset run.
+
+Not done
+--------
+
+- The closing round on the routed database does not work yet (see above), so hold, setup and transition remain open, and ``make close`` is outside the chain.
+- GRT-0229 was not reproduced, so its cause is unknown.
+- The grid under the M5 straps was not changed; the router cleared its markers on its own.
+- The clock gate trial stopped at repair. Its equivalence, gate-level bench, scan flush and routed figures were not run.
+- The stage before detailed routing takes 33 minutes, most of it single-threaded hold repair on the global routes.
+
+Next stepping (review finding R12)
+----------------------------------
+
+``flow/report_next_stepping.tcl`` on the final layout, with 10 ps of hold uncertainty and a 100 ps transition limit:
+
+::
+
+   RESULT func  SS  hold endpoints under 10 ps uncertainty 27 (worst -10.0 ps), data nets over 100 ps 400, setup worst -0.5 ps
+   RESULT func  FF  hold endpoints under 10 ps uncertainty 1249 (worst -26.3 ps), data nets over 100 ps 26, setup worst 132.0 ps
+   RESULT shift SS  hold endpoints under 10 ps uncertainty 0 (worst none ps), data nets over 100 ps 400, setup worst 597.5 ps
+   RESULT shift FF  hold endpoints under 10 ps uncertainty 0 (worst none ps), data nets over 100 ps 26, setup worst 722.4 ps
+
+The 10 ps margin before routing cleared the scan links in ``shift`` (346 endpoints on the first pass). The ``func`` count at FF includes the base's own 565 misses at 5 ps.

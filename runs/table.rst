@@ -167,12 +167,12 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - not recorded
      - 2026-12-26-closure-pass
    * - 2026-12-26
-     - same, global route stage without the late transition repair (0a36eb2), router to its own end on twelve threads
-     - detailed route, clean
-     - -5.7 / +254.7 on the global routes
-     - not recorded
-     - +10.0 ps at FF on the global routes
+     - closure pass: same, global route stage without the late transition repair, router to its own end on twelve threads, fill from the route (7803420)
+     - GDS and sign-off (SIGNOFF FAIL on slack and electrical)
+     - -9.7 / +289.3 (sign-off; mgmt_clk from the flow's extraction)
+     - -19.4 / 0
+     - -14.9 ps at FF (565 endpoints), -10.1 ps at TT, -5.0 ps at SS
      - 0
-     - 0 router violations after seven iterations (30,766 after the first)
-     - 16,533 after repair (9,119 hold buffers, 4.0%)
+     - 0 router violations after seven iterations (30,766 after the first); sign-off routing, DRC and traced LVS pass
+     - 16,772 (10,940 hold buffers, 4.8%)
      - 2026-12-26-closure-pass
