@@ -182,7 +182,7 @@ In all 2 h 27 min 57 s of wall time and 26 h 52 min of CPU (the stage 8,914 s wi
 Closing round
 -------------
 
-On the flow's own extraction of the clean route, setup was -0.5 ps at SS and hold -5.0 ps at SS and -14.9 ps at FF on ``clk`` (``mgmt_clk`` +289.3 ps, hold +6.6 ps at FF), so routing took about 25 ps of hold at FF from the global-route estimate. The ``close`` stage repaired on those wires: 39 transition violations (42 buffers in 36 nets), 2,677 hold endpoints at 10 ps of margin (2,123 buffers) and one setup endpoint (a pin swap), and legalized the 2,170 new or resized cells with every other cell locked. Its detailed route of the changed nets then went wrong: 1,354,833 markers at 30% of the first iteration, against none at 20%, and 39 GB of memory, where the whole route had peaked at 32.4 GB. It was stopped before the machine ran out of memory, and the cause was not found in this session. The route had read 1,073,448 guides and assigned tracks to every net, as a first route does, so the router may have routed all nets again on top of their kept wires, but that was not checked. Fill, GDS and sign-off therefore follow the clean route directly, and ``make close`` is a target of its own, outside the chain.
+On the flow's own extraction of the clean route, setup was -0.5 ps at SS and hold -5.0 ps at SS and -14.9 ps at FF on ``clk`` (``mgmt_clk`` +289.3 ps, hold +6.6 ps at FF), so routing took about 25 ps of hold at FF from the global-route estimate. The ``close`` stage repaired on those wires: 39 transition violations (42 buffers in 36 nets), 2,677 hold endpoints at 10 ps of margin (2,123 buffers) and one setup endpoint (a pin swap), and legalized the 2,170 new or resized cells with every other cell locked. Its detailed route of the changed nets then went wrong: 1,354,833 markers at 30% of the first iteration, against none at 20%, and 39 GB of memory, where the whole route had peaked at 32.4 GB. It was stopped before the machine ran out of memory, and the cause was not found in this session. The route had read 1,073,448 guides and assigned tracks to every net, as a first route does. A check after the sign-off run read the clean route, ran an empty incremental global route and the detailed route on four threads with no change at all: it also assigned tracks to every net, but stood at 2,991 markers at 30% of its first iteration (it was stopped there, at 28 GB). So the million markers come from the round's edits (new and resized cells, destroyed wires or the locking around legalization), not from routing a routed database as such; which edit was not found. Fill, GDS and sign-off therefore follow the clean route directly, and ``make close`` is a target of its own, outside the chain.
 
 Sign-off
 --------
