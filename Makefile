@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close fill final images \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close reroute fill final images \
 	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -79,14 +79,17 @@ groute: repair
 droute: groute
 	$(call stage,droute,$(BUILD)/groute.odb flow/fmc/droute.tcl $(SETUP),$(OPENROAD) flow/fmc/droute.tcl,$(BUILD)/droute.odb)
 
-# Closing round on the routed database. It is not yet part of the chain to fill: its detailed
-# route of the changed nets raised over a million markers within a third of its first iteration
-# and reached 39 GB, and was stopped.
+# Closing round on the routed database: repair on the extracted wires, legalization of the new
+# and resized cells only, incremental global route, and removal of the signal wires; reroute then
+# routes the whole design again on the updated guides, and fill follows it.
 close: droute
 	$(call stage,close,$(BUILD)/droute.odb flow/fmc/close.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/close.tcl,$(BUILD)/close.odb)
 
-fill: droute
-	$(call stage,fill,$(BUILD)/droute.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
+reroute: close
+	$(call stage,reroute,$(BUILD)/close.odb flow/fmc/reroute.tcl $(SETUP),$(OPENROAD) flow/fmc/reroute.tcl,$(BUILD)/reroute.odb)
+
+fill: reroute
+	$(call stage,fill,$(BUILD)/reroute.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)

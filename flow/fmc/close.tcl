@@ -1,14 +1,18 @@
-# FMC closing round on the routed database, at SS and FF
+# FMC closing round on the routed database: repair on extracted wires at SS, TT and FF
+#
+# The round repairs transition, setup and hold on the parasitics extracted from the detailed
+# route, legalizes only the new and resized cells (every other cell is locked), routes the changed
+# nets again globally, and then removes every signal wire, so that the next stage (reroute)
+# routes the whole design afresh on the updated guides. Keeping the untouched nets' wires was
+# tried on the closure pass: that detailed route rose to 1.35 million markers within a third of
+# its first iteration and 39 GB, and was stopped (run record "Closure pass").
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 set_thread_count $threads
 
-load_stage droute {SS FF}
-set ::clock_tree_built 1
-read_constraints flow/fmc/fmc_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
+load_stage droute {SS TT FF}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -17,49 +21,89 @@ file mkdir $reports
 set record [open $build/close.txt w]
 
 # Extracted timing
+# The SDC is read after the parasitics, because its port budgets count from the registers' mean
+# clock arrival on the wires loaded at that moment. Read before them, the reference register
+# differed from sign-off's, and a 9.7 ps setup miss at SS read as 0.5 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/droute.spef
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     read_spef -corner $corner $build/droute.spef
 }
+set ::clock_tree_built 1
+read_constraints flow/fmc/fmc_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 proc summary {label} {
     global record
     foreach clock {clk mgmt_clk} {
-        foreach {corner side} {ss max ss min ff min} {
+        foreach {corner side} {ss max ss min tt min ff min} {
             set path [lindex [find_timing_paths -path_delay $side -corner $corner -path_group $clock] 0]
-            puts $record [format "%-7s %-3s %-5s %-9s worst %7.1f ps" $label $corner \
+            puts $record [format "%-9s %-3s %-5s %-9s worst %7.1f ps" $label $corner \
                 [expr {$side eq "max" ? "setup" : "hold"}] $clock [get_property $path slack]]
         }
     }
     flush $record
 }
+proc slew_violations {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set log [utl::teeStringEnd]
+    return [regexp -all -line {\(VIOLATED\)} $log]
+}
 summary routed
+puts $record "routed    transition violations (pins, all corners) [slew_violations]"
 report_check_types -max_slew -max_capacitance -violators > $reports/close_drv_before.txt
 
-# Repair
-# Each cell's master and each net's pins are noted first, so that only new and resized cells
-# move and only nets whose pins changed are routed again.
+# Each cell's master is noted first, so that only new and resized cells move.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins [$net getName] [net_pins $net]
-}
+set instances_before [llength [$block getInsts]]
 
+# Useful skew at the tap's beat counter
+# The counter's registers see the clock about 90 ps ahead of the mean arrival that the tap budget
+# counts from, and the carry from tap_valid missed setup at SS by 10 ps on the closure pass, with
+# every gate on it already SLVT. A buffer on their clock pins delays them by about 25 ps. The
+# counter's own loop is unchanged, and the hold repair below covers the paths into it.
+set leaves [dict create]
+foreach pin [get_pins u_tap.beat_count*/CLK] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+}
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
-repair_timing -setup -setup_margin 0
+set index 0
+dict for {leaf pins} $leaves {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    set count [llength $pins]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf -load_pins $pins -location $location \
+        -buffer_name tap_counter_clock_delay_$index -net_name tap_counter_clock_$index
+    incr index
+}
+puts $record "useful skew: [dict size $leaves] buffers on the beat counter's clock nets"
+summary skewed
 
-# Legalization of new and resized cells
+# Repair
+# Margins, from the closure pass (run record "Closure pass"):
+# - transition 25%: sign-off's slews at SS were above the flow's global-route estimates by up to
+#   60 ps on high-fanout nets; on extracted wires the two agree, and 25% leaves room for the
+#   route that follows.
+# - setup 20 ps and hold 15 ps: room for the route that follows. Between two routes of the same
+#   guides, slack moved by up to 7 ps on another ASAP7 block (the sign-off command's notes on
+#   closing, ASAP7 section), and the hold margin leaves twice that.
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 30
+summary repaired
+
+# Legalization of new and resized cells, with every other cell locked
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -77,51 +121,20 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
-
-# Nets to route again
-set touched {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        lappend touched $net
-    }
-}
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend touched $net
-        }
-    }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts $record "closing round: [llength $moved] new or resized cells, [llength $touched] nets routed again"
+set added [expr {[llength [$block getInsts]] - $instances_before}]
+puts $record "closing round: $instances_before instances before, $added added, [llength $moved] new or resized cells legalized"
 global_route -end_incremental -congestion_report_file $reports/close_congestion.rpt
 
-# Detailed route of the changed nets
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_thread_count $droute_threads
-detailed_route \
-    -output_drc $reports/close_drc.rpt \
-    -verbose 1
-set violations [regexp -all -line {^violation type} [read [set file [open $reports/close_drc.rpt]]][close $file]]
-puts $record "detailed route violations after the closing round $violations"
-save_stage close
-
-# Timing after the round
-set_thread_count $threads
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/close.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/close.spef
+# Every signal and clock wire is removed; the guides stay for the route that follows.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
 }
-summary closed
-report_check_types -max_slew -max_capacitance -violators > $reports/close_drv_after.txt
+puts $record "closing round: wires removed from $removed nets"
 close $record
+save_stage close
 puts [read [set file [open $build/close.txt]]][close $file]
