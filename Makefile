@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close fill final images \
-	handoff check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
+	handoff pin-order check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
 	$(call stage,synth,$(RTL) flow/fmc/synth.tcl $(SETUP),yosys -c flow/fmc/synth.tcl,$(BUILD)/synth.v)
@@ -96,8 +96,21 @@ final: fill
 	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views for chip integration, in $(BUILD)/handoff
-handoff: final
-	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl flow/fmc/fmc_func.sdc flow/fmc/fmc_shift.sdc $(SETUP),$(OPENROAD) flow/fmc/handoff.tcl,$(BUILD)/handoff/fmc.lef)
+# A later revision passes its own folder and SDCs (BUILD=build/fmc_eco FUNC_SDC=eco/fmc_func.sdc
+# SHIFT_SDC=eco/fmc_shift.sdc), and in HANDOFF_AFTER the target that builds its final database.
+# With HANDOFF_AFTER empty, the final database already in the folder is taken as it is.
+FUNC_SDC ?= flow/fmc/fmc_func.sdc
+SHIFT_SDC ?= flow/fmc/fmc_shift.sdc
+HANDOFF_AFTER ?= final
+export FMC_FUNC_SDC := $(FUNC_SDC)
+export FMC_SHIFT_SDC := $(SHIFT_SDC)
+
+handoff: $(HANDOFF_AFTER)
+	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SETUP),( for corner in SS TT FF; do FMC_CORNER=$$corner $(OPENROAD) flow/fmc/handoff.tcl || exit 1; done; $(OPENROAD) flow/fmc/handoff.tcl ),$(BUILD)/handoff/fmc.lef)
+
+# The committed pin order, refreshed from a build's views
+pin-order: handoff
+	cp $(BUILD)/handoff/fmc_pins.txt flow/fmc/fmc_pins.txt
 
 # The README's layout picture, reduced from the picture that fill writes
 images: fill
