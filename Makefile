@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close fill final images \
-	handoff pin-order check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
+	handoff check-handoff pin-order check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
 	$(call stage,synth,$(RTL) flow/fmc/synth.tcl $(SETUP),yosys -c flow/fmc/synth.tcl,$(BUILD)/synth.v)
@@ -107,6 +107,11 @@ export FMC_SHIFT_SDC := $(SHIFT_SDC)
 
 handoff: $(HANDOFF_AFTER)
 	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SETUP),( for corner in SS TT FF; do FMC_CORNER=$$corner $(OPENROAD) flow/fmc/handoff.tcl || exit 1; done; $(OPENROAD) flow/fmc/handoff.tcl ),$(BUILD)/handoff/fmc.lef)
+
+# Each view against the layout it came from, and the committed pin order against the layout
+check-handoff: handoff
+	python3 flow/check_handoff.py --views $(BUILD)/handoff --def $(BUILD)/final.def --pins flow/fmc/fmc_pins.txt \
+		--func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC)
 
 # The committed pin order, refreshed from a build's views
 pin-order: handoff
