@@ -163,7 +163,8 @@ def read_netlist(path):
     connected = {plain(net) for net in re.findall(r"\.\w+\(\s*(\\\S+\s|[^()\s]+)\s*\)", body)}
     if connected - nets:
         raise ValueError(f"{path} connects undeclared nets, the first {sorted(connected - nets)[0]}")
-    return ports, nets, connected
+    instances = {plain(name): cell for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M)}
+    return ports, nets, connected, instances
 
 
 def check_netlist(report, path, layout, ports):
@@ -208,12 +209,17 @@ def read_liberty(path):
         raise ValueError(f"{path} leaves {len(stack)} groups open")
     library = re.search(r'\blibrary\s*\(\s*"?(\w+)', text)
     voltages = dict(re.findall(r"\bvoltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.]+)\s*\)", text))
-    return (library.group(1) if library else None), cells, supplies, voltages
+    area = re.search(r"^\s*area\s*:\s*([0-9.]+)\s*;", text, re.M)
+    return (library.group(1) if library else None), cells, supplies, voltages, (float(area.group(1)) if area else None)
 
 
 def check_liberty(report, path, corner, ports, layout):
     problems = []
-    library, cells, supplies, voltages = read_liberty(path)
+    library, cells, supplies, voltages, area = read_liberty(path)
+    x0, y0, x1, y1 = layout["die"]
+    die_area = (x1 - x0) * (y1 - y0) / layout["units"] ** 2
+    if area is None or abs(area - die_area) > 0.01:
+        problems.append(f"the cell's area is {area}, the die's {die_area:.3f} um2")
     layout_supplies = {name: pin["use"] for name, pin in layout["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     for name, use in sorted(layout_supplies.items()):
         kind = "primary_power" if use == "POWER" else "primary_ground"
@@ -236,7 +242,7 @@ def check_liberty(report, path, corner, ports, layout):
         if pins[name] != ports[name]:
             problems.append(f"pin {name} is {pins[name]} in the view and {ports[name]} in the netlist")
     report.result(f"liberty {os.path.basename(path)}", problems,
-                  f"{len(pins)} pins, names and directions as in the netlist, supply pins "
+                  f"area {area} um2, {len(pins)} pins, names and directions as in the netlist, supply pins "
                   + ", ".join(f"{name} at {voltages.get(name)} V" for name in sorted(supplies)))
 
 
@@ -358,6 +364,40 @@ def check_pin_order(report, path, layout):
     report.result(f"pin order {path}", problems, f"{len(rows)} pins ({counts}), edges, order, layers and positions as in the layout")
 
 
+# Scan chains
+def check_chains(report, path, ports, instances):
+    problems = []
+    chains = {}
+    chain = None
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if len(words) == 3 and words[0] == "chain":
+            chain = int(words[1])
+            chains[chain] = (int(words[2]), [])
+        elif len(words) == 1 and chain is not None:
+            chains[chain][1].append(plain(words[0]))
+        elif words:
+            problems.append(f"line {number} is neither a chain header nor a flop")
+    scan_ins = sorted(int(name[8:-1]) for name in ports if name.startswith("scan_in["))
+    if sorted(chains) != scan_ins:
+        problems.append(f"chains {sorted(chains)} against scan_in bits {scan_ins}")
+    seen = set()
+    for chain, (length, flops) in sorted(chains.items()):
+        if length != len(flops):
+            problems.append(f"chain {chain} says {length} flops and lists {len(flops)}")
+        for flop in flops:
+            if flop in seen:
+                problems.append(f"flop {flop} is on two chains")
+            seen.add(flop)
+            if not instances.get(flop, "").startswith("SDF"):
+                problems.append(f"flop {flop} of chain {chain} is not a scan flop of the netlist")
+    scan_flops = {name for name, cell in instances.items() if cell.startswith("SDF")}
+    for flop in sorted(scan_flops - seen):
+        problems.append(f"scan flop {flop} of the netlist is on no chain")
+    report.result(f"scan chains {os.path.basename(path)}", problems,
+                  f"{len(chains)} chains holding all {len(seen)} scan flops of the netlist")
+
+
 # Constraints
 def check_sdc(report, path, source):
     problems = []
@@ -399,7 +439,7 @@ def main():
 
     report = Report()
     views = arguments.views
-    files = ["fmc.lef", "fmc.v", "fmc.gds", "fmc_pins.txt"] + [f"fmc_{c}.lib" for c in CORNERS] + \
+    files = ["fmc.lef", "fmc.v", "fmc.gds", "fmc_pins.txt", "fmc_scan_chains.txt"] + [f"fmc_{c}.lib" for c in CORNERS] + \
         [f"fmc_{c}.spef" for c in CORNERS] + [f"fmc_{m}.sdc" for m in MODES]
     missing = [name for name in files if not os.path.isfile(os.path.join(views, name))]
     sources = {mode: getattr(arguments, f"{mode}_sdc") for mode in MODES}
@@ -411,11 +451,12 @@ def main():
         return 1
 
     layout = read_def(arguments.layout)
-    ports, nets, connected = read_netlist(os.path.join(views, "fmc.v"))
+    ports, nets, connected, instances = read_netlist(os.path.join(views, "fmc.v"))
     checks = [(check_lef, "fmc.lef", (layout,)),
               (check_netlist, "fmc.v", (layout, ports)),
               (check_gds, "fmc.gds", (layout,)),
-              (check_pin_order, "fmc_pins.txt", (layout,))]
+              (check_pin_order, "fmc_pins.txt", (layout,)),
+              (check_chains, "fmc_scan_chains.txt", (ports, instances))]
     checks += [(check_liberty, f"fmc_{c}.lib", (c, ports, layout)) for c in CORNERS]
     checks += [(check_spef, f"fmc_{c}.spef", (ports, nets, connected)) for c in CORNERS]
     checks += [(check_sdc, f"fmc_{m}.sdc", (sources[m],)) for m in MODES if sources[m] and os.path.isfile(sources[m])]

@@ -94,14 +94,24 @@ if {[info exists ::env(FMC_CORNER)]} {
         append voltages "\n  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : 0.0}]);"
     }
     set liberty [string map [list $line "$line$voltages"] $liberty]
+
+    # Footprint
+    # write_timing_model gives the cell the sum of its instances' area and leaves out the
+    # semicolon. The view gets the die's area instead.
+    set die [[ord::get_db_block] getDieArea]
+    set area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]
+    if {[regsub -line {^(\s*)area\s*:\s*[0-9.]+\s*;?\s*$} $liberty [format {\1area : %.3f;} $area] liberty] != 1} {
+        error "fmc_$corner.lib gives the cell no area"
+    }
     set file [open $handoff/fmc_$corner.lib w]
     puts -nonewline $file $liberty
     close $file
 
-    # Reference pins
-    # The port budgets count from the register that at_mean_arrival picked for each clock.
-    foreach name [lsort [array names ::clock_arrival::chosen]] {
-        puts "handoff: $corner reference pin of [string map {, " is "} $name]"
+    # Mean clock arrival
+    # The port budgets count from the mean arrival at the registers, and the view's arcs from the
+    # clock pins, so the top needs the difference.
+    foreach clock {clk mgmt_clk} {
+        puts [format "handoff: %s mean arrival of %s at its registers %.1f ps" $corner $clock [mean_clock_arrival $clock]]
     }
     puts "handoff: fmc_$corner.lib written in [expr {[clock seconds] - $started}] s"
     exit
@@ -216,10 +226,10 @@ dict for {mode source} $sdc_files {
     file copy -force $source $handoff/fmc_$mode.sdc
 }
 
-# Parasitics and layout
+# Parasitics, scan chains and layout
 # The kit has one set of extraction rules, and sign-off reads the same extraction at every
 # corner, so each corner's SPEF is a copy of it.
-set copies [list $gds $handoff/fmc.gds]
+set copies [list $gds $handoff/fmc.gds $build/scan_chains.txt $handoff/fmc_scan_chains.txt]
 foreach corner {SS TT FF} {
     lappend copies $spef $handoff/fmc_$corner.spef
 }
@@ -234,4 +244,4 @@ foreach {source target} $copies {
         error "$source is missing"
     }
 }
-puts "handoff: abstract, netlist, pin order, constraints, parasitics and layout written in [expr {[clock seconds] - $started}] s"
+puts "handoff: abstract, netlist, pin order, constraints, parasitics, scan chains and layout written in [expr {[clock seconds] - $started}] s"
