@@ -176,3 +176,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations after seven iterations (30,766 after the first); sign-off routing, DRC and traced LVS pass
      - 16,772 (10,940 hold buffers, 4.8%)
      - 2026-12-26-closure-pass
+   * - 2026-12-26
+     - hand-off views of the closure-pass database
+     - hand-off views, checked against the layout
+     - as the closure pass
+     - as the closure pass
+     - as the closure pass
+     -
+     -
+     - 16,772 (block 62,218)
+     - 2026-12-26-handoff
