@@ -106,7 +106,7 @@ export FMC_FUNC_SDC := $(FUNC_SDC)
 export FMC_SHIFT_SDC := $(SHIFT_SDC)
 
 handoff: $(HANDOFF_AFTER)
-	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds flow/fmc/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SETUP),( for corner in SS TT FF; do FMC_CORNER=$$corner $(OPENROAD) flow/fmc/handoff.tcl || exit 1; done; $(OPENROAD) flow/fmc/handoff.tcl ),$(BUILD)/handoff/fmc.lef)
+	$(call stage,handoff,$(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds $(BUILD)/scan_chains.txt flow/fmc/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SETUP),( for corner in SS TT FF; do FMC_CORNER=$$corner $(OPENROAD) flow/fmc/handoff.tcl || exit 1; done; $(OPENROAD) flow/fmc/handoff.tcl ),$(BUILD)/handoff/fmc.lef)
 
 # Each view against the layout it came from, and the committed pin order against the layout
 check-handoff: handoff

@@ -89,7 +89,7 @@ On a copy in which we had made the LEF 0.216 um taller, moved ``tap_valid`` one 
    FAIL parasitics fmc_TT.spef: 2 mismatches
    check_handoff: FAIL, 6 checks failed
 
-Every alteration was found, and the unaltered views passed. OpenSTA also read the three delivered views and linked them under a top with all 936 ports connected.
+Every alteration was found, and the unaltered views passed. A second folder, linked to the same database and given the SDCs at other paths (``FUNC_SDC`` and ``SHIFT_SDC``, as the next stepping will pass its own), gave the same Liberty views and passed the check against those paths. OpenSTA also read the three delivered views and linked them under a top with all 936 ports connected.
 
 Not done
 --------
