@@ -291,7 +291,7 @@ The views of the closure-pass database are these (run record "Hand-off views of 
      - flops of each scan chain in shift order
      - 0.9 MB
 
-The kit has one set of extraction rules, and sign-off reads the same extraction at every corner, so the three SPEF files are the same. The SDCs are the block's own. They take the reference register of each port budget from the sign-off command's helper ``at_mean_arrival``, so they can be read as they stand only where that command is installed.
+The kit has one set of extraction rules, and sign-off reads the same extraction at every corner, so the three SPEF files are the same. The SDCs are the block's own. They take the reference register of each port budget from the procedure ``at_mean_arrival`` that the sign-off command supplies, so they can be read as they stand only where that command is installed.
 
 Each timing view is written in an OpenROAD session with its corner alone, because with several corners loaded every view got the slow corner's clock-to-output. The arcs count from the clock pins and include the block's clock tree. The views give its insertion delay as the minimum and maximum clock tree path, while the port budgets count from the mean arrival at the registers. At the top, a port's budget from the specification therefore corresponds to the view's arc less that mean. For example, the slowest ``vrd_*`` output leaves 651.0 ps after the ``clk`` pin at SS into 4 fF, which is 246.2 ps after the mean arrival.
 

@@ -6,26 +6,26 @@ We built the hand-off views from the routed database of the closure pass (run re
 Views
 -----
 
-Each corner's Liberty view was written in its own OpenROAD session, one session at a time, and the last session wrote the rest. The whole target took 262 s, and no session used more than 2.3 GB.
+Each corner's Liberty view was written in its own OpenROAD session, one session at a time, and the last session wrote the rest. The whole target took 262 s in one run and 313 s in a later run of the same script while the machine was busier, and no session used more than 2.3 GB.
 
 .. list-table::
    :header-rows: 1
 
    * - Session
      - Writes
-     - Time
+     - Time (two runs)
    * - SS
      - ``fmc_SS.lib`` (0.80 MB)
-     - 81 s
+     - 81 s, 99 s
    * - TT
      - ``fmc_TT.lib`` (0.80 MB)
-     - 81 s
+     - 81 s, 90 s
    * - FF
      - ``fmc_FF.lib`` (0.80 MB)
-     - 82 s
+     - 82 s, 103 s
    * - views
      - ``fmc.lef`` (151 kB), ``fmc.v`` (13.3 MB), ``fmc_pins.txt`` (63 kB), ``fmc_scan_chains.txt`` (0.9 MB), ``fmc_func.sdc`` and ``fmc_shift.sdc``, ``fmc_SS.spef``, ``fmc_TT.spef`` and ``fmc_FF.spef`` (185.9 MB each), ``fmc.gds`` (186.5 MB)
-     - 14 s
+     - 14 s, 20 s
 
 The corner sessions print the mean clock arrival at the registers, from which the SDCs count the port budgets:
 

@@ -44,7 +44,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On a clean clone it took about 16 minutes at four threads.
 
-`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. On the closure pass it took about 4 h 5 min: 51 minutes to the global routes (33 of them in the global route stage), 2 h 29 min of detailed routing on twelve threads at a peak of 32.4 GB, 3 minutes of fill and GDS, 27 minutes of sign-off on eight jobs, and about 13 minutes of own checks. `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. On the closure-pass database they took 262 s and passed the check (run record "Hand-off views of the closure-pass database"). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
+`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. On the closure pass it took about 4 h 5 min: 51 minutes to the global routes (33 of them in the global route stage), 2 h 29 min of detailed routing on twelve threads at a peak of 32.4 GB, 3 minutes of fill and GDS, 27 minutes of sign-off on eight jobs, and about 13 minutes of own checks. `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. On the closure-pass database they took 262 to 313 s and passed the check (run record "Hand-off views of the closure-pass database"). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
 ## Layout of the repository
 
