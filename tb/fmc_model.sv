@@ -146,6 +146,7 @@ package fmc_model_pkg;
     int unsigned number;
     longint sof_cycle;
     longint last_cycle;
+    longint beat_cycle [$];
     bit [63:0] tod;
 
     function int beats();
@@ -299,6 +300,288 @@ package fmc_model_pkg;
     return mask;
   endfunction
 
+  // Destination room at admission
+  localparam int DECIDE_FIRST = 10;
+  localparam int DECIDE_LAST = 13;
+  localparam int LENGTH_OPEN = 3;
+  localparam int DRAIN_AHEAD = 11;
+  localparam int EGRESS_AHEAD = 3;
+  localparam int STAGING_LIMIT = STAGING_BEATS - 3;
+  localparam int STAGING_ARRIVAL = 13;
+  localparam int STAGING_OPEN = 3;
+  localparam int STAGING_HISTORY = 100;
+
+  typedef enum int {
+    ROOM_ADMIT,
+    ROOM_DROP,
+    ROOM_FREE
+  } room_t;
+
+  typedef enum int {
+    COPY_OPEN,
+    COPY_ADMITTED,
+    COPY_DROPPED
+  } copy_state_t;
+
+  // One copy as its destination counts it; units are drain transfers or egress beats
+  class room_entry;
+    fmc_frame frame;
+    int need;
+    int size;
+    int largest;
+    int units;
+    bit enabled;
+    bit enabled_open;
+    copy_state_t state;
+    int first_unit;
+    longint lost_cycle;
+
+    function new(fmc_frame observed, int room_need, int room_size, int room_largest, int port_units,
+                 bit destination_enabled);
+      frame = observed;
+      need = room_need;
+      size = room_size;
+      largest = room_largest;
+      units = port_units;
+      enabled = destination_enabled;
+      enabled_open = 0;
+      state = COPY_OPEN;
+      first_unit = -1;
+      lost_cycle = -1;
+    endfunction
+  endclass
+
+  // Capture ring or staging FIFO and mirror buffer, in the cycles of clk
+  class fmc_room;
+    int capacity;
+    bit whole_record;
+    int ahead;
+    room_entry entry [$];
+    longint unit_cycle [$];
+    longint staging_cycle;
+    int staging_fill;
+    string reason;
+
+    function new(bit capture);
+      whole_record = capture;
+      capacity = capture ? RING_BEATS : STAGING_BEATS + MIRROR_BEATS;
+      ahead = capture ? DRAIN_AHEAD : EGRESS_AHEAD;
+      reset();
+    endfunction
+
+    function void reset();
+      entry.delete();
+      unit_cycle.delete();
+      staging_cycle = -1;
+      staging_fill = 0;
+    endfunction
+
+    function room_entry add_capture(fmc_frame frame, bit [6:0] truncation, bit enabled);
+      room_entry added;
+      int size, largest;
+      size = stored_beats(frame, truncation) + 2;
+      largest = largest_beats(truncation) + 2;
+      added = new(frame, largest, size, largest, 2 * size, enabled);
+      entry.push_back(added);
+      return added;
+    endfunction
+
+    // A mirrored frame takes whole beat pairs in the buffer
+    function room_entry add_mirror(fmc_frame frame, bit [6:0] truncation, bit enabled);
+      room_entry added;
+      int beats, largest;
+      beats = stored_beats(frame, truncation) + 1;
+      largest = largest_beats(truncation) + 1;
+      added = new(frame, largest + 2, beats + beats % 2, largest + largest % 2, beats, enabled);
+      entry.push_back(added);
+      return added;
+    endfunction
+
+    // Port side
+    function void unit_moved(room_entry moved, int index, longint cycle);
+      if (index == 0)
+        moved.first_unit = unit_cycle.size();
+      unit_cycle.push_back(cycle);
+    endfunction
+
+    function longint port_cycle(int unit);
+      if (unit < 0)
+        return -(longint'(1) << 40);
+      if (unit >= unit_cycle.size())
+        return longint'(1) << 40;
+      return unit_cycle[unit];
+    endfunction
+
+    // Window in which the room lets go of one beat (or of the whole record)
+    function void free_window(room_entry held, int slot, output longint earliest, output longint latest);
+      int last_unit;
+      if (held.first_unit < 0) begin
+        earliest = held.lost_cycle >= 0 ? held.frame.last_cycle + DECIDE_LAST : longint'(1) << 40;
+        latest = held.lost_cycle >= 0 ? held.lost_cycle : longint'(1) << 40;
+        return;
+      end
+      last_unit = whole_record ? held.units - 1 : (slot < held.units ? slot : held.units - 1);
+      earliest = port_cycle(held.first_unit + last_unit - ahead);
+      if (earliest < held.frame.last_cycle + DECIDE_LAST)
+        earliest = held.frame.last_cycle + DECIDE_LAST;
+      latest = port_cycle(held.first_unit + last_unit) + 1;
+    endfunction
+
+    // Beats held at the decision of entry `position`, at least and at most
+    function void held_range(int position, output int low, output int high);
+      room_entry current = entry[position];
+      longint first = current.frame.sof_cycle + DECIDE_FIRST;
+      longint last = current.frame.sof_cycle + DECIDE_LAST;
+      low = 0;
+      high = 0;
+      for (int i = 0; i < position; i++) begin
+        room_entry held = entry[i];
+        int slots = whole_record ? 1 : held.size;
+        int low_here = 0;
+        int high_here = 0;
+        if (held.state == COPY_DROPPED)
+          continue;
+        for (int s = 0; s < slots; s++) begin
+          longint earliest, latest;
+          int beats = whole_record ? held.size : 1;
+          free_window(held, s, earliest, latest);
+          if (earliest > last)
+            low_here += beats;
+          if (latest > first)
+            high_here += beats;
+        end
+
+        // Its length may not have reached the formatter yet
+        if (current.frame.sof_cycle - held.frame.last_cycle <= LENGTH_OPEN && high_here > 0)
+          high_here += held.largest - held.size;
+        if (held.state == COPY_ADMITTED)
+          low += low_here;
+        high += high_here;
+      end
+    endfunction
+
+    function room_t judge(int position);
+      room_entry current = entry[position];
+      room_t outcome;
+      if (!current.enabled && !current.enabled_open) begin
+        reason = "destination disabled";
+        return ROOM_DROP;
+      end
+      outcome = room_outcome(position);
+      if (current.enabled_open && outcome == ROOM_ADMIT) begin
+        reason = {reason, ", CONTROL write on its way"};
+        return ROOM_FREE;
+      end
+      return outcome;
+    endfunction
+
+    function room_t room_outcome(int position);
+      room_entry current = entry[position];
+      int low, high;
+      int staging_low, staging_high;
+      held_range(position, low, high);
+      reason = $sformatf("needs %0d beats, %0d to %0d of %0d held", current.need, low, high, capacity);
+      if (whole_record) begin
+        if (current.need <= capacity - high)
+          return ROOM_ADMIT;
+        if (current.need > capacity - low)
+          return ROOM_DROP;
+        return ROOM_FREE;
+      end
+
+      staging_range(position, staging_low, staging_high);
+      if (staging_low < low - MIRROR_BEATS)
+        staging_low = low - MIRROR_BEATS;
+      if (staging_high > high)
+        staging_high = high;
+      reason = {reason, $sformatf(", staging %0d to %0d", staging_low, staging_high)};
+      if (current.need <= capacity - high && staging_high <= STAGING_LIMIT)
+        return ROOM_ADMIT;
+      if (current.need > capacity - low || staging_low > STAGING_LIMIT)
+        return ROOM_DROP;
+      return ROOM_FREE;
+    endfunction
+
+    // Staging fill: each beat of an admitted frame arrives with its data beat and leaves for the buffer at one
+    // beat per cycle; the pair writes, the timestamp beat and the decision cycle move it by STAGING_OPEN
+    function void staging_range(int position, output int low, output int high);
+      room_entry current = entry[position];
+      longint first = current.frame.sof_cycle + DECIDE_FIRST;
+      longint last = current.frame.sof_cycle + DECIDE_LAST;
+      longint start;
+      int arrivals [longint];
+      int fill;
+      start = staging_cycle >= 0 ? staging_cycle : current.frame.sof_cycle - STAGING_HISTORY;
+      fill = staging_cycle >= 0 ? staging_fill : 0;
+      low = 1 << 30;
+      high = 0;
+      for (int i = 0; i < position; i++) begin
+        room_entry held = entry[i];
+        fmc_frame frame = held.frame;
+        if (held.state == COPY_DROPPED || frame.beat_cycle.size() == 0)
+          continue;
+        for (int slot = 0; slot < held.size; slot++) begin
+          int beat = slot == 0 ? 0 : (slot - 1 < held.units - 1 ? slot - 1 : held.units - 2);
+          longint arrival = frame.beat_cycle[beat] + STAGING_ARRIVAL;
+          if (arrival >= start && arrival <= last) begin
+            if (!arrivals.exists(arrival))
+              arrivals[arrival] = 0;
+            arrivals[arrival] += 1;
+          end
+        end
+      end
+      for (longint cycle = start; cycle <= last; cycle++) begin
+        if (cycle == first) begin
+          staging_cycle = cycle;
+          staging_fill = fill;
+        end
+        if (arrivals.exists(cycle))
+          fill += arrivals[cycle];
+        if (cycle >= first) begin
+          if (fill < low)
+            low = fill;
+          if (fill > high)
+            high = fill;
+        end
+        if (fill > 0)
+          fill--;
+      end
+      low -= STAGING_OPEN;
+      high += STAGING_OPEN;
+      if (low < 0)
+        low = 0;
+    endfunction
+
+    function int position_of(room_entry wanted);
+      foreach (entry[i])
+        if (entry[i] == wanted)
+          return i;
+      return -1;
+    endfunction
+
+    // Entries that no undecided copy can count any more
+    function void prune(longint cycle);
+      longint limit = cycle;
+      foreach (entry[i])
+        if (entry[i].state == COPY_OPEN) begin
+          if (entry[i].frame.sof_cycle >= 0 && entry[i].frame.sof_cycle + DECIDE_FIRST < limit)
+            limit = entry[i].frame.sof_cycle + DECIDE_FIRST;
+          break;
+        end
+      while (entry.size() > 0 && entry[0].state != COPY_OPEN) begin
+        longint earliest, latest;
+        if (entry[0].frame.last_cycle + STAGING_HISTORY >= limit)
+          break;
+        if (entry[0].state == COPY_ADMITTED) begin
+          free_window(entry[0], entry[0].size - 1, earliest, latest);
+          if (latest >= limit)
+            break;
+        end
+        void'(entry.pop_front());
+      end
+    endfunction
+  endclass
+
   // One refill-phase reading of the 32 token buckets
   class fmc_policer;
     longint first_refill;
@@ -435,6 +718,9 @@ package fmc_model_pkg;
     bit action_known [128];
     bit [63:0] wildcard_entry [WC_ENTRIES];
     bit [3:0] control;
+    bit [3:0] control_before;
+    longint control_cycle;
+    longint control_settled;
     bit [15:0] age_period;
     longint age_segment_start [$];
     int age_segment_period [$];
@@ -472,6 +758,9 @@ package fmc_model_pkg;
       for (int i = 0; i < WC_ENTRIES; i++)
         wildcard_entry[i] = '0;
       control = '0;
+      control_before = '0;
+      control_cycle = -(longint'(1) << 40);
+      control_settled = control_cycle;
       age_period = '0;
       age_segment_start.delete();
       age_segment_period.delete();
@@ -587,8 +876,12 @@ package fmc_model_pkg;
       end
       case (region)
         REGION_REGISTER: begin
-          if (address == ADDR_CONTROL)
+          if (address == ADDR_CONTROL) begin
+            control_before = control;
+            control_cycle = cycle;
+            control_settled = -1;
             control = data[3:0];
+          end
           else if (address == ADDR_AGE_PERIOD) begin
             age_period = data[15:0];
             age_segment_start.push_back(cycle);
@@ -612,6 +905,8 @@ package fmc_model_pkg;
       foreach (pending[i])
         if (pending[i].issue_cycle <= taken_cycle && pending[i].done_cycle < 0)
           pending[i].done_cycle = now;
+      if (control_settled < 0 && control_cycle <= taken_cycle)
+        control_settled = now;
       foreach (policer[h])
         for (int b = 0; b < POLICERS; b++) begin
           policer[h].settings_done(b, taken_cycle);

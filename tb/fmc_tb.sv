@@ -38,7 +38,7 @@ package fmc_tb_pkg;
     bit [15:0] verdict;
     bit [6:0] truncation;
     int data_beats;
-    bit must;
+    room_entry room;
     bit optional;
     bit maybe_lost;
     int beats_out;
@@ -48,7 +48,7 @@ package fmc_tb_pkg;
       verdict = seen_verdict;
       truncation = rule_truncation;
       data_beats = stored_beats(observed, rule_truncation);
-      must = 0;
+      room = null;
       optional = 0;
       maybe_lost = 0;
       beats_out = 0;
@@ -443,6 +443,12 @@ module fmc_tb;
   copy_check mirror_queue [$];
   copy_check mirror_open = null;
   longint last_mirror_beat = 0;
+  fmc_room capture_room = new(1'b1);
+  fmc_room mirror_room = new(1'b0);
+  int room_admits [2] = '{0, 0};
+  int room_drops [2] = '{0, 0};
+  int room_free [2] = '{0, 0};
+  int room_unseen = 0;
   event_check_t event_queue [$];
   read_check response_queue [$];
   longint events_optional_from = 1 << 40;
@@ -557,6 +563,8 @@ module fmc_tb;
     verdict_queue.delete();
     in_flight.delete();
     mirror_open = null;
+    capture_room.reset();
+    mirror_room.reset();
     for (int i = mirror_queue.size() - 1; i >= 0; i--)
       if (mirror_queue[i].optional)
         mirror_queue.delete(i);
@@ -712,41 +720,62 @@ module fmc_tb;
       add_mirror(check);
   endfunction
 
-  // Admission is certain only while the destination certainly has room
   function automatic void add_capture(frame_check check);
     copy_check copy = new(check.frame, check.verdict, check.chosen.truncation);
-    int used = 0;
-    foreach (capture_queue[i]) begin
-      copy_check earlier = capture_queue[i];
-      if (check.frame.sof_cycle - earlier.frame.last_cycle < 4)
-        used += largest_beats(earlier.truncation) + 2;
-      else
-        used += earlier.data_beats + 2;
-    end
     copy.optional = check.optional;
-    copy.must = model.control[CONTROL_CAPTURE] && !check.optional &&
-                RING_BEATS - used >= largest_beats(copy.truncation) + 2;
-    if (!model.control[CONTROL_CAPTURE])
-      copy.maybe_lost = 0;
+    copy.room = capture_room.add_capture(check.frame, check.chosen.truncation, model.control[CONTROL_CAPTURE]);
+    copy.room.enabled_open = control_open(CONTROL_CAPTURE, check.frame);
     capture_queue.push_back(copy);
   endfunction
 
   function automatic void add_mirror(frame_check check);
     copy_check copy = new(check.frame, check.verdict, check.chosen.truncation);
-    int occupied = 0;
-    if (mirror_open != null)
-      occupied += mirror_open.data_beats + 1 - mirror_open.beats_out;
-    foreach (mirror_queue[i]) begin
-      copy_check earlier = mirror_queue[i];
-      if (check.frame.sof_cycle - earlier.frame.last_cycle < 4)
-        occupied += largest_beats(earlier.truncation) + 1;
-      else
-        occupied += earlier.data_beats + 1;
-    end
     copy.optional = check.optional;
-    copy.must = model.control[CONTROL_MIRROR] && !check.optional && occupied <= STAGING_BEATS - 3 &&
-                occupied + largest_beats(copy.truncation) + 3 <= STAGING_BEATS + MIRROR_BEATS;
+    copy.room = mirror_room.add_mirror(check.frame, check.chosen.truncation, model.control[CONTROL_MIRROR]);
+    copy.room.enabled_open = control_open(CONTROL_MIRROR, check.frame);
     mirror_queue.push_back(copy);
+  endfunction
+
+  // A CONTROL write is certainly in effect once a read taken after it has answered
+  function automatic bit control_open(int bit_index, fmc_frame frame);
+    return model.control[bit_index] != model.control_before[bit_index] &&
+           frame.sof_cycle + DECIDE_LAST >= model.control_cycle &&
+           (model.control_settled < 0 || frame.sof_cycle + DECIDE_FIRST < model.control_settled);
+  endfunction
+
+  // Admission seen at the destination against the room the model counts at the first beat
+  function automatic room_t judge_copy(fmc_room room, copy_check copy, copy_state_t seen, string destination);
+    room_t expected;
+    int position = room.position_of(copy.room);
+    if (copy.optional || position < 0)
+      return ROOM_FREE;
+    expected = room.judge(position);
+    copy.room.state = seen;
+    if (seen == COPY_OPEN) begin
+      if (expected == ROOM_ADMIT)
+        copy.room.state = COPY_ADMITTED;
+      else if (expected == ROOM_DROP)
+        copy.room.state = COPY_DROPPED;
+      else
+        room_unseen++;
+      return expected;
+    end
+    if (expected == ROOM_FREE)
+      room_free[room == mirror_room]++;
+    else if (seen == COPY_DROPPED && expected == ROOM_ADMIT)
+      fail($sformatf("%s frame %0d (tap_sof at cycle %0d) dropped with room: %s", destination, copy.frame.number,
+                     copy.frame.sof_cycle, room.reason));
+    else if (seen == COPY_ADMITTED && expected == ROOM_DROP)
+      fail($sformatf("%s frame %0d (tap_sof at cycle %0d) admitted without room: %s", destination,
+                     copy.frame.number, copy.frame.sof_cycle, room.reason));
+    else if (seen == COPY_DROPPED)
+      room_drops[room == mirror_room]++;
+    else
+      room_admits[room == mirror_room]++;
+    if (debug)
+      $display("DEBUG room %s frame %0d seen %s predicted %s: %s", destination, copy.frame.number, seen.name(),
+               expected.name(), room.reason);
+    return expected;
   endfunction
 
   function automatic void check_verdict();
@@ -819,9 +848,7 @@ module fmc_tb;
         if (mirror_queue[0].frame.number == number)
           break;
         skipped = mirror_queue.pop_front();
-        if (skipped.must)
-          fail($sformatf("mirror frame %0d was dropped with room to spare; frame %0d came instead",
-                         skipped.frame.number, number));
+        void'(judge_copy(mirror_room, skipped, COPY_DROPPED, "mirror"));
         if (!skipped.optional)
           model.counter[COUNT_MIRROR_DROPS]++;
       end
@@ -830,6 +857,8 @@ module fmc_tb;
         return;
       end
       mirror_open = mirror_queue.pop_front();
+      void'(judge_copy(mirror_room, mirror_open, COPY_ADMITTED, "mirror"));
+      mirror_room.unit_moved(mirror_open.room, 0, core_cycle);
       if (mir_data !== timestamp_beat(mirror_open.frame, mirror_open.verdict))
         fail($sformatf("mirror timestamp beat of frame %0d: expected %h, seen %h", number,
                        timestamp_beat(mirror_open.frame, mirror_open.verdict), mir_data));
@@ -854,6 +883,7 @@ module fmc_tb;
       if (last && mir_empty !== (mirror_open.truncated() ? 5'd0 : mirror_open.frame.empty))
         fail($sformatf("mir_empty of frame %0d: expected %0d, seen %0d", mirror_open.frame.number,
                        mirror_open.truncated() ? 0 : mirror_open.frame.empty, mir_empty));
+      mirror_room.unit_moved(mirror_open.room, mirror_open.beats_out, core_cycle);
       mirror_open.beats_out++;
       if (last) begin
         mirror_open = null;
@@ -868,6 +898,7 @@ module fmc_tb;
     if (tap_valid !== 1'b1 || frame == null)
       return;
     if (driven_index == 0) begin
+      frame.beat_cycle.delete();
       frame.sof_cycle = core_cycle;
       frame.tod = tod_ns;
       frame.accepted = core_high_edges >= 3;
@@ -879,6 +910,7 @@ module fmc_tb;
         in_flight.push_back(check);
       end
     end
+    frame.beat_cycle.push_back(core_cycle);
     if (frame.accepted && core_cycle >= window_start && core_cycle < window_end)
       window_beats++;
     if (driven_index == frame.beats() - 1) begin
@@ -1005,6 +1037,8 @@ module fmc_tb;
     step_policers();
     check_verdict();
     check_mirror();
+    capture_room.prune(core_cycle);
+    mirror_room.prune(core_cycle);
     model.retire(core_cycle);
 
     // Inputs for the next edge
@@ -1041,12 +1075,17 @@ module fmc_tb;
     events_optional_from = core_cycle - 4;
     events_optional_until = 1 << 40;
     events_loose = 1;
-    if (capture_queue.size() > 0) begin
+    if (capture_queue.size() > 0)
       restarts_high++;
-      captured_loose = 1;
-    end
-    foreach (capture_queue[i])
+
+    // A record passed whole to the drain FIFO is lost, and was freed before the core saw the reset
+    foreach (capture_queue[i]) begin
       capture_queue[i].maybe_lost = 1;
+      if (capture_queue[i].room != null) begin
+        capture_queue[i].room.first_unit = -1;
+        capture_queue[i].room.lost_cycle = core_cycle + 12;
+      end
+    end
     drain_reset_pending = 1;
     if (ring_current != null) begin
       ring_current.state = PACKET_LOST;
@@ -1399,13 +1438,7 @@ module fmc_tb;
       if (capture_queue[0].frame.number == number)
         break;
       skipped = capture_queue.pop_front();
-      if (skipped.must && !skipped.maybe_lost)
-        fail($sformatf("capture record of frame %0d missing with room to spare; frame %0d came instead",
-                       skipped.frame.number, number));
-      if (!skipped.optional)
-        capture_resolved++;
-      if (!skipped.optional && !skipped.maybe_lost)
-        model.counter[COUNT_CAPTURE_DROPS]++;
+      capture_gone(skipped);
     end
     if (capture_queue.size() == 0) begin
       fail($sformatf("capture record header %h was not expected", data));
@@ -1419,6 +1452,28 @@ module fmc_tb;
     end
     drain_open = capture_queue[0];
     drain_index = 0;
+    if (drain_open.room != null && drain_open.room.state == COPY_OPEN)
+      void'(judge_copy(capture_room, drain_open, COPY_ADMITTED, "capture"));
+  endfunction
+
+  // A record that never reached the drain: dropped, or lost whole in a management reset
+  function automatic void capture_gone(copy_check skipped);
+    room_t expected;
+    if (skipped.optional)
+      return;
+    capture_resolved++;
+    if (!skipped.maybe_lost) begin
+      void'(judge_copy(capture_room, skipped, COPY_DROPPED, "capture"));
+      model.counter[COUNT_CAPTURE_DROPS]++;
+      return;
+    end
+    expected = judge_copy(capture_room, skipped, COPY_OPEN, "capture");
+    if (expected == ROOM_ADMIT)
+      model.counter[COUNT_CAPTURED]++;
+    else if (expected == ROOM_DROP)
+      model.counter[COUNT_CAPTURE_DROPS]++;
+    else
+      captured_loose = 1;
   endfunction
 
   function automatic void check_drain();
@@ -1506,6 +1561,7 @@ module fmc_tb;
     if (drn_tlast !== last)
       fail($sformatf("drn_tlast %b at transfer %0d of the %0d-transfer record of frame %0d", drn_tlast,
                      drain_index, 2 * (drain_open.data_beats + 2), drain_open.frame.number));
+    capture_room.unit_moved(drain_open.room, drain_index, core_cycle);
     drain_index++;
     if (last || drn_tlast === 1'b1) begin
       if (drain_open == capture_queue[0])
@@ -1513,8 +1569,7 @@ module fmc_tb;
       if (!drain_open.optional) begin
         capture_resolved++;
         captured_seen++;
-        if (!drain_open.maybe_lost)
-          model.counter[COUNT_CAPTURED]++;
+        model.counter[COUNT_CAPTURED]++;
         capture_beats_total += drain_open.data_beats + 2;
         checked_records++;
       end
@@ -1728,22 +1783,14 @@ module fmc_tb;
     end
     while (mirror_queue.size() > 0) begin
       copy_check skipped = mirror_queue.pop_front();
-      if (skipped.must)
-        fail($sformatf("mirror frame %0d never left the egress", skipped.frame.number));
+      void'(judge_copy(mirror_room, skipped, COPY_DROPPED, "mirror"));
       if (!skipped.optional)
         model.counter[COUNT_MIRROR_DROPS]++;
     end
     if (mirror_open != null)
       fail($sformatf("mirror frame %0d left unfinished", mirror_open.frame.number));
-    while (capture_queue.size() > 0) begin
-      copy_check skipped = capture_queue.pop_front();
-      if (skipped.must && !skipped.maybe_lost)
-        fail($sformatf("capture record of frame %0d never drained", skipped.frame.number));
-      if (!skipped.optional)
-        capture_resolved++;
-      if (!skipped.optional && !skipped.maybe_lost)
-        model.counter[COUNT_CAPTURE_DROPS]++;
-    end
+    while (capture_queue.size() > 0)
+      capture_gone(capture_queue.pop_front());
     while (event_queue.size() > 0) begin
       event_check_t skipped = event_queue.pop_front();
       if (!skipped.optional && !events_may_drop)
@@ -1896,6 +1943,8 @@ module fmc_tb;
     finished = 1;
     $display("checked %0d verdicts, %0d capture records, %0d mirrored frames, %0d tracker events, %0d read responses",
              checked_verdicts, checked_records, checked_mirrored, checked_events, checked_responses);
+    $display("admission: capture %0d admitted and %0d dropped as predicted, %0d free; mirror %0d, %0d and %0d free; %0d lost unseen",
+             room_admits[0], room_drops[0], room_free[0], room_admits[1], room_drops[1], room_free[1], room_unseen);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
