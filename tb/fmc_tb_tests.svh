@@ -657,6 +657,56 @@
     wait_core(200);
     drn_ready_percent = 100;
     mir_ready_percent = 100;
+
+    // Ring filled to its last beat with the drain held off. The first record is longer than the drain reads
+    // ahead, so nothing is freed, and the gaps let every length reach the formatter: 44 records of 22 beats
+    // leave 56 beats, less than the 70 an untruncated frame asks for, and 11 truncated records of 5 beats
+    // then leave one.
+    settle();
+    begin
+      bit [63:0] short_rule [$];
+      bit [23:0] short_s = random_id();
+      bit [23:0] short_d = {8'h38, 16'(random_word())};
+      int records_before = checked_records;
+      int free_before = room_free[0];
+      int read_pointer = capture_beats_total % RING_BEATS;
+      bit [63:0] status;
+      ring_packet packet;
+      short_rule.push_back(action_word(16'h0, 16'h0, 2'd1, 1'b0, 5'd0, 1'b0, 7'd3, 1'b0));
+      set_actions(28, short_rule);
+      put_exact(1, {short_s, short_d}, 28);
+      confirm(BASE_EXACT + 20'd256 + 20'(exact_hash({short_s, short_d}, 1)));
+      drn_ready_percent = 0;
+      for (int n = 0; n < 46; n++) begin
+        fmc_frame frame = new_frame(8'h01, 8'h08, d_id[0], s_id[0], 1'b0, 16'(n), 16'h0, 20);
+        frame.gap_before = 6;
+        send_frame(frame);
+      end
+      for (int n = 0; n < 13; n++) begin
+        fmc_frame frame = new_frame(8'h01, 8'h08, short_d, short_s, 1'b0, 16'(n), 16'h0, random_range(3, 9));
+        frame.gap_before = 6;
+        send_frame(frame);
+      end
+      wait_tap_idle();
+      wait_core(100);
+
+      // The read is answered behind the first record, with the ring as it stood when the read was executed
+      packet = read_packet(ADDR_CAPTURE_STATUS);
+      send_packet(packet);
+      wait_packet(packet);
+      wait_mgmt(50);
+      drn_ready_percent = 100;
+      wait_response(packet);
+      status = {21'h0, 11'd1, 6'h0, 10'(read_pointer), 6'h0, 10'(read_pointer + RING_BEATS - 1)};
+      if (packet.response != null && packet.response.data !== status)
+        fail($sformatf("CAPTURE_STATUS with the ring full to one beat: expected %h, seen %h", status,
+                       packet.response.data));
+      settle();
+      if (checked_records - records_before != 55)
+        fail($sformatf("ring held off: %0d records captured, expected 55", checked_records - records_before));
+      if (room_free[0] != free_before)
+        fail("ring held off: an admission was left free");
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1166,6 +1216,7 @@
     settle();
     begin
       int mirrored_before = checked_mirrored;
+      int free_before = room_free[1];
       mir_ready_percent = 0;
       for (int i = 0; i < 12; i++) begin
         fmc_frame frame = new_frame(8'h22, 8'h01, {~WILDCARD_DOMAIN, 16'(random_word())}, random_id(), 1'b0,
@@ -1178,6 +1229,8 @@
       settle();
       if (checked_mirrored - mirrored_before != 7)
         fail($sformatf("egress held off: %0d of 12 ten-beat frames mirrored, expected 7", checked_mirrored - mirrored_before));
+      if (room_free[1] != free_before)
+        fail("egress held off: an admission was left free");
     end
     mir_ready_percent = 100;
     set_control(4'b0000);
