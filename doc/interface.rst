@@ -405,6 +405,15 @@ A frame is stored with at most ``D`` data beats, where ``D`` is its beat count, 
 
 A frame that is not admitted is dropped whole and counted. Nothing of it appears at the destination.
 
+The decision is made in one of the frame's cycles 10 to 13. The verdict is known in cycle 10, and the first beat reaches the formatter in cycle 13. Which of these cycles is used is not specified. The room at the decision is what the frames admitted before it still hold:
+
+* A capture record holds its stored beats and two more (the header and the timestamp beat) from its admission until the drain has read its last beat. The drain reads up to 11 transfers ahead of the port (the 8-entry drain FIFO, the output register and the two halves of the beat being read). A record is therefore freed at the earliest when the transfer 11 places before its last one leaves the port, and at the latest when its last transfer leaves.
+* A mirrored frame holds its stored beats and its timestamp beat, rounded up to a whole beat pair because the buffer stores pairs. A beat is freed when it leaves the buffer for the egress, which holds up to 3 beats (the output register and the pair being read). A beat is therefore freed at the earliest when the beat 3 places before it moves on the egress, and at the latest when it moves itself.
+* An earlier frame counts with its largest ``D`` until its last beat has reached the formatter. A frame whose first beat comes at least 4 cycles after that last beat sees the stored length, and a frame that comes sooner may see either.
+* Each beat of an admitted frame enters the staging FIFO 13 cycles after the tap beat that it comes with, the timestamp beat with the first data beat and the padding of the last pair with the last. The FIFO passes one beat per cycle to the buffer. (When the buffer is full, the rule for the staging FIFO and the buffer together is the tighter one.) The pair writes, the timestamp beat and the decision cycle can make the real fill differ from this count by up to 3 beats.
+
+The outcome is fixed wherever all of these readings give it, and free otherwise. A free outcome needs a destination within a few beats of full while beats are leaving it, or a staging FIFO within 3 beats of its limit, as under a full-rate mirror of short frames. With the drain or the egress held off and frames at least 4 cycles apart, every outcome is fixed. For example, with the drain held off from an empty ring, 44 untruncated frames of 20 beats leave 56 free beats, so a 45th, which asks for 70, is dropped, and 11 frames truncated to 3 beats then leave exactly one.
+
 Capture ring
 ~~~~~~~~~~~~
 
@@ -639,6 +648,7 @@ Configuration commands are executed in the order they were taken, one at a time.
 * A write to a wildcard entry or to policer settings is likewise seen whole or not at all by each frame.
 * A tracker write and a tracker insert or delete of the same entry are applied in the order they reach the memory's queue. A configuration write does not send an event.
 * A configuration read of a table returns the entry as it was when the read was issued, including queued writes.
+* A ``CONTROL`` write is used by every frame decided after the write has been executed. A read taken after the write answers only once the write has been executed, so a frame whose cycle 10 comes after that response uses the new value. A frame decided while the write is on its way may see either value.
 * Refill, debit, conformance and a level write on one bucket are ordered as described under policers.
 * In one capture ring bank in one cycle, a data write goes first, then a header write-back, then a drain read. A header write-back that meets a data write waits one cycle, and a drain read waits until its bank is free. None of them changes what is stored or drained.
 * The mirror staging FIFO and the buffer never lose a beat of an admitted frame, because admission counts the staging room and the buffer room as given above.

@@ -323,7 +323,7 @@ package fmc_model_pkg;
     COPY_DROPPED
   } copy_state_t;
 
-  // One copy as its destination counts it; units are drain transfers or egress beats
+  // One copy as its destination counts it, in drain transfers or egress beats
   class room_entry;
     fmc_frame frame;
     int need;
@@ -502,8 +502,8 @@ package fmc_model_pkg;
       return ROOM_FREE;
     endfunction
 
-    // Staging fill: each beat of an admitted frame arrives with its data beat and leaves for the buffer at one
-    // beat per cycle; the pair writes, the timestamp beat and the decision cycle move it by STAGING_OPEN
+    // Staging fill, one beat in with each data beat and one out per cycle. A full buffer stops the outflow,
+    // but then the rule for staging and buffer together is the tighter one, so the count ignores it.
     function void staging_range(int position, output int low, output int high);
       room_entry current = entry[position];
       longint first = current.frame.sof_cycle + DECIDE_FIRST;
@@ -570,7 +570,8 @@ package fmc_model_pkg;
         end
       while (entry.size() > 0 && entry[0].state != COPY_OPEN) begin
         longint earliest, latest;
-        if (entry[0].frame.last_cycle + STAGING_HISTORY >= limit)
+        if (entry[0].frame.last_cycle + STAGING_HISTORY >= limit ||
+            entry[0].frame.last_cycle + STAGING_ARRIVAL >= staging_cycle)
           break;
         if (entry[0].state == COPY_ADMITTED) begin
           free_window(entry[0], entry[0].size - 1, earliest, latest);
