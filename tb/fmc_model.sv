@@ -492,6 +492,8 @@ package fmc_model_pkg;
       staging_range(position, staging_low, staging_high);
       if (staging_low < low - MIRROR_BEATS)
         staging_low = low - MIRROR_BEATS;
+      if (staging_high < high - MIRROR_BEATS)
+        staging_high = high - MIRROR_BEATS;
       if (staging_high > high)
         staging_high = high;
       reason = {reason, $sformatf(", staging %0d to %0d", staging_low, staging_high)};

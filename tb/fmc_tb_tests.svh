@@ -659,9 +659,9 @@
     mir_ready_percent = 100;
 
     // Ring filled to its last beat with the drain held off. The first record is longer than the drain reads
-    // ahead, so nothing is freed, and the gaps let every length reach the formatter: 44 records of 22 beats
-    // leave 56 beats, less than the 70 an untruncated frame asks for, and 11 truncated records of 5 beats
-    // then leave one.
+    // ahead, so nothing is freed, and first beats come four cycles after the last beat before, the least that
+    // lets the stored length count: 44 records of 22 beats leave 56 beats, less than the 70 an untruncated
+    // frame asks for, and 11 truncated records of 5 beats then leave one.
     settle();
     begin
       bit [63:0] short_rule [$];
@@ -679,12 +679,12 @@
       drn_ready_percent = 0;
       for (int n = 0; n < 46; n++) begin
         fmc_frame frame = new_frame(8'h01, 8'h08, d_id[0], s_id[0], 1'b0, 16'(n), 16'h0, 20);
-        frame.gap_before = 6;
+        frame.gap_before = 3;
         send_frame(frame);
       end
       for (int n = 0; n < 13; n++) begin
         fmc_frame frame = new_frame(8'h01, 8'h08, short_d, short_s, 1'b0, 16'(n), 16'h0, random_range(3, 9));
-        frame.gap_before = 6;
+        frame.gap_before = 3;
         send_frame(frame);
       end
       wait_tap_idle();
@@ -1211,24 +1211,53 @@
     wait_tap_idle();
 
     // Egress held off with gaps long enough for staging to empty into the buffer. Nothing leaves, so the room at
-    // each first beat is exact: a ten-beat frame without truncation needs 71 beats of room and takes 12 slots
-    // (timestamp, data and the padding slot), so exactly seven of them are admitted from an empty buffer.
-    settle();
-    begin
-      int mirrored_before = checked_mirrored;
-      int free_before = room_free[1];
+    // each first beat is exact, and an untruncated frame asks for 71 beats. A ten-beat frame takes 12 beats
+    // (timestamp, data and the padding of its last pair), so seven are admitted from an empty buffer. An
+    // eight-beat frame takes 10, so eight are admitted, where nine would fit without the padding.
+    for (int beats = 10; beats >= 8; beats -= 2) begin
+      int mirrored_before;
+      int free_before;
+      int expected = beats == 10 ? 7 : 8;
+      settle();
+      mirrored_before = checked_mirrored;
+      free_before = room_free[1];
       mir_ready_percent = 0;
       for (int i = 0; i < 12; i++) begin
         fmc_frame frame = new_frame(8'h22, 8'h01, {~WILDCARD_DOMAIN, 16'(random_word())}, random_id(), 1'b0,
-                                    16'(i), 16'h0, 10);
+                                    16'(i), 16'h0, beats);
         frame.gap_before = 40;
         send_frame(frame);
       end
       wait_tap_idle();
       wait_core(100);
       settle();
-      if (checked_mirrored - mirrored_before != 7)
-        fail($sformatf("egress held off: %0d of 12 ten-beat frames mirrored, expected 7", checked_mirrored - mirrored_before));
+      if (checked_mirrored - mirrored_before != expected)
+        fail($sformatf("egress held off: %0d of 12 %0d-beat frames mirrored, expected %0d",
+                       checked_mirrored - mirrored_before, beats, expected));
+      if (room_free[1] != free_before)
+        fail("egress held off: an admission was left free");
+    end
+
+    // Egress held off again: six ten-beat frames and an eight-beat one hold 82 beats, and then frames truncated
+    // to 3 beats, which ask for 6 and take 4, are admitted up to 142 beats. The egress stage may hold up to
+    // 3 of the first beats outside the buffer, and these counts keep every decision clear of that.
+    settle();
+    begin
+      int mirrored_before = checked_mirrored;
+      int free_before = room_free[1];
+      mir_ready_percent = 0;
+      for (int i = 0; i < 23; i++) begin
+        bit [7:0] domain = i < 7 ? ~WILDCARD_DOMAIN : WILDCARD_DOMAIN;
+        fmc_frame frame = new_frame(8'h22, 8'h01, {domain, 16'(random_word())}, random_id(), 1'b0, 16'(i), 16'h0,
+                                    i < 6 ? 10 : (i == 6 ? 8 : random_range(5, 8)));
+        frame.gap_before = 40;
+        send_frame(frame);
+      end
+      wait_tap_idle();
+      wait_core(100);
+      settle();
+      if (checked_mirrored - mirrored_before != 22)
+        fail($sformatf("egress held off: %0d of 23 frames mirrored, expected 22", checked_mirrored - mirrored_before));
       if (room_free[1] != free_before)
         fail("egress held off: an admission was left free");
     end
