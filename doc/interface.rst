@@ -412,7 +412,7 @@ The decision is made in one of the frame's cycles 10 to 13. The verdict is known
 * An earlier frame counts with its largest ``D`` until its last beat has reached the formatter. A frame whose first beat comes at least 4 cycles after that last beat sees the stored length, and a frame that comes sooner may see either.
 * Each beat of an admitted frame enters the staging FIFO 13 cycles after the tap beat that it comes with, the timestamp beat with the first data beat and the padding of the last pair with the last. The FIFO passes one beat per cycle to the buffer. (When the buffer is full, the rule for the staging FIFO and the buffer together is the tighter one.) The pair writes, the timestamp beat and the decision cycle can make the real fill differ from this count by up to 3 beats.
 
-The outcome is fixed wherever all of these readings give it, and free otherwise. A free outcome needs a destination within a few beats of full while beats are leaving it, or a staging FIFO within 3 beats of its limit, as under a full-rate mirror of short frames. With the drain or the egress held off and frames at least 4 cycles apart, every outcome is fixed. For example, with the drain held off from an empty ring, 44 untruncated frames of 20 beats leave 56 free beats, so a 45th, which asks for 70, is dropped, and 11 frames truncated to 3 beats then leave exactly one.
+The outcome is fixed wherever all of these readings give it, and free otherwise. A free outcome needs a destination within a few beats of full while beats are leaving it or waiting in the drain or the egress stage, or a staging FIFO within 3 beats of its limit, as under a full-rate mirror of short frames. For example, with the drain held off from an empty ring and frames 4 cycles apart, 44 untruncated frames of 20 beats leave 56 free beats, so a 45th, which asks for 70, is dropped, and 11 frames truncated to 3 beats then leave exactly one.
 
 Capture ring
 ~~~~~~~~~~~~
