@@ -131,3 +131,31 @@ signoff: final
 	signoff run signoff/fmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	MAKE="$(MAKE)" flow/own_checks.sh || status=1; \
 	exit $$status
+
+# Next stepping: an ECO on the routed base, built in its own folder
+# The base's own stages run first only where the base is this flow's build folder. A copy of a
+# routed base (ECO_BASE=...) is taken as it stands.
+ECO_BUILD ?= build/fmc_eco
+ECO_BASE ?= $(BUILD)
+ECO_ENV = env FMC_BUILD=$(ECO_BUILD) FMC_BASE=$(ECO_BASE)
+ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
+
+# $(call eco_stage,NAME,INPUTS,COMMAND,OUTPUT): the stage macro with its stamp and log in ECO_BUILD
+eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
+
+.PHONY: eco-repair eco-route eco-fill eco eco-signoff
+
+eco-repair: $(ECO_AFTER)
+	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
+
+eco-route: eco-repair
+	$(call eco_stage,route,$(ECO_BUILD)/eco.odb eco/route.tcl $(SETUP),$(ECO_ENV) $(OPENROAD) eco/route.tcl,$(ECO_BUILD)/route.odb)
+
+eco-fill: eco-route
+	$(call eco_stage,fill,$(ECO_BUILD)/route.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
+
+eco: eco-fill
+	$(call eco_stage,final,$(ECO_BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)
+
+eco-signoff: eco
+	signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

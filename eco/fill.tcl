@@ -1,0 +1,52 @@
+# FMC next stepping: fill and final views
+
+source flow/fmc/setup.tcl
+source flow/lib/platform.tcl
+set_thread_count $threads
+
+load_stage route {SS TT FF}
+set ::clock_tree_built 1
+read_constraints eco/fmc_eco_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+source $platform/setRC.tcl
+set reports $build/reports
+file mkdir $reports
+set record [open $build/route.txt w]
+
+# Violations left by the router
+set violations [regexp -all -line {^violation type} [read [set file [open $reports/route_drc.rpt]]][close $file]]
+puts $record "detailed route violations $violations"
+
+# Fill and supplies
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Final views
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/final.v
+
+# Timing on the routed design
+# Extraction follows the database and the DEF, because it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/final.spef
+}
+foreach clock {clk mgmt_clk} {
+    foreach {corner side} {ss max ss min tt min ff min} {
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -path_group $clock] 0]
+        puts $record [format "routed  %-3s %-5s %-9s worst %7.1f ps" $corner \
+            [expr {$side eq "max" ? "setup" : "hold"}] $clock [get_property $path slack]]
+    }
+}
+foreach corner {ss tt ff} {
+    report_check_types -max_slew -max_capacitance -violators -corner $corner > $reports/final_drv_$corner.txt
+    set slews [regexp -all -line {\(VIOLATED\)} [read [set file [open $reports/final_drv_$corner.txt]]][close $file]]
+    puts $record [format "routed  %-3s transition and capacitance %d pins" $corner $slews]
+}
+close $record
+puts [read [set file [open $build/route.txt]]][close $file]

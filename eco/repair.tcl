@@ -1,0 +1,310 @@
+# FMC next stepping: repair round on the routed base
+
+source flow/fmc/setup.tcl
+source flow/lib/platform.tcl
+set_thread_count $threads
+
+set base [expr {[info exists ::env(FMC_BASE)] ? $::env(FMC_BASE) : "build/fmc"}]
+read_db $base/final.odb
+read_libraries {SS TT FF}
+set_placement_padding -global -left $cell_padding -right $cell_padding
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set record [open $build/eco.txt w]
+
+# Base without fill
+remove_fillers
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set taps [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] TAPCELL*]]
+set counted [expr {[dict size $base_cells] - $taps}]
+puts $record "base: [dict size $base_cells] instances without fill, $taps of them taps, $counted cells and macros"
+
+# Frozen clock tree
+# Every clock net is dont_touch, and so is every cell whose inputs are all clocks. Clock gates
+# stay free, because their enables are data pins that the repair may have to buffer.
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    incr clock_nets
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set data 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ne "CLOCK"} {
+                set data 1
+            }
+        }
+        if {!$data} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+puts $record "clock nets held: $clock_nets"
+
+# Extracted timing
+# The SDC is read once the wires are annotated, so that the port budgets count from the extracted
+# mean clock arrival, as at sign-off. Read before them, the base's worst setup read 9 ps better
+# than sign-off's. The parasitics are read again after it, because a load that is set after them
+# is timed wrongly until then.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/base.spef
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/base.spef
+}
+set ::clock_tree_built 1
+read_constraints eco/fmc_eco_func.sdc
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/base.spef
+}
+# Scan enable and test mode are left free, so that shift paths are repaired in the same round.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+proc negative {paths} {
+    lmap path $paths {
+        set slack [get_property $path slack]
+        if {$slack >= 0} continue
+        set slack
+    }
+}
+
+# Misses at each corner, in func and in shift (scan enable and test mode held at 1). The shift
+# view keeps the func clocks, so only its hold and transition are recorded.
+proc misses {label} {
+    global record reports
+    foreach {mode value} {func 0 shift 1} {
+        set_case_analysis $value [get_ports {scan_en scan_mode}]
+        foreach corner {ss tt ff} {
+            set hold [negative [find_timing_paths -path_delay min -corner $corner \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+            set line [format "%-8s %-5s %-3s hold %5d endpoints, worst %6s ps" $label $mode $corner \
+                [llength $hold] [expr {[llength $hold] ? [format %.1f [tcl::mathfunc::min {*}$hold]] : "none"}]]
+            if {$mode eq "func"} {
+                set setup [negative [find_timing_paths -path_delay max -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+                set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+                append line [format "   setup %3d endpoints, worst %6.1f ps" [llength $setup] $worst]
+            }
+            set report $reports/eco_slew_${label}_${mode}_$corner.txt
+            report_check_types -max_slew -violators -corner $corner > $report
+            set slews [regexp -all -line {\(VIOLATED\)} [read [set file [open $report]]][close $file]]
+            puts $record [format "%s   transition %4d pins" $line $slews]
+        }
+    }
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    flush $record
+}
+misses base
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_base.txt
+
+# Faster drivers for slow nets
+# The driver of a net with a pin or port over 95 ps takes the SLVT cell of its own size, which
+# keeps the footprint and adds no cell. The SLVT share stays far under its cap. A register
+# instead takes the next drive strength of its own flavour, because an SLVT register's faster
+# clock-to-output costs hold.
+proc slow_drivers {limit} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        if {$driver eq ""} continue
+        foreach name $pins {
+            set pin [sta::find_pin $name]
+            if {$pin eq "" || $pin eq "NULL"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                lappend drivers $driver
+                break
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+proc speed_up {limit} {
+    global db
+    set count 0
+    foreach inst [slow_drivers $limit] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} continue
+        set name [$master getName]
+        if {[$master isSequential]} {
+            if {![regexp {^(SDF[HL]x)([1-3])(_ASAP7_75t_\w+)$} $name -> kind drive flavour]} continue
+            set name $kind[expr {$drive + 1}]$flavour
+        } else {
+            set name [regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL]
+        }
+        set faster [$db findMaster $name]
+        if {$faster eq "NULL" || $faster eq $master} continue
+        $inst swapMaster $faster
+        incr count
+    }
+    return $count
+}
+proc added {label} {
+    global record block
+    set count [llength [$block getInsts]]
+    if {[info exists ::instances]} {
+        puts $record "$label: [expr {$count - $::instances}] cells added"
+    }
+    set ::instances $count
+}
+set db [ord::get_db]
+added start
+puts $record "drivers sped up: [speed_up 95]"
+
+# Repair
+# Margins beyond the next stepping's limits, for the whole route that follows:
+# - transition 5% (95 ps), as for the drivers above: every buffer counts against the 3% of
+#   added cells, and the reroute keeps the guides.
+# - setup 10 ps, for the reroute.
+# - hold 3 ps: the base repaired hold to 10 ps beyond 5 ps of uncertainty, so thousands of
+#   endpoints sit near 5 ps of slack at 10 ps. A 7 ps margin reached them and took 4,545
+#   buffers, where 3 ps took 863.
+# The delay cells are freed for the hold repair only. Each covers about twice the hold of the
+# smallest buffer, and the ECO's allowance counts cells, not area.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 10
+added "transition repair"
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+added "setup repair"
+
+# Port buffers of failing setup paths
+# A port buffer placed away from its pin leaves the pin's wire to the weak outside driver. Where a
+# path from an input port still fails setup, its buffer moves to the pin's side of the core, and
+# legalization finds it a site there. On the base, moving tap_valid's buffer from 31 um to 4 um
+# off its pin gained 8.8 ps by placement estimate. The moved nets keep their old parasitics
+# until the route.
+set core [$block getCoreArea]
+set pulled {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set bterm [$block findBTerm [get_full_name [get_property $path startpoint]]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    lappend pulled [$inst getName]
+}
+set pulled [lsort -unique $pulled]
+puts $record "port buffers moved to their pins: [llength $pulled] ([join $pulled {, }])"
+
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 3 -setup_margin 5
+added "hold repair"
+
+# Second pass
+# Hold buffers load their nets and drive slowly themselves, so transition is repaired once more,
+# and hold again behind it.
+puts $record "drivers sped up: [speed_up 95]"
+set_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin 5 -cap_margin 10
+added "transition repair"
+
+# Long port wires
+# The transition repair leaves an output port whose wire alone is too slow (vrd_data[15] runs
+# 120 um from its buffer to the pin). Such a port gets a buffer halfway along its wire.
+set micron [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set slew [get_property [sta::find_pin [$bterm getName]] slew_max]
+    if {$slew eq "" || $slew <= 95} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max((2 * $x + [$box xMin] + [$box xMax]) / 4, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max((2 * $y + [$box yMin] + [$box yMax]) / 4, [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name port_buffer
+}
+added "port buffers"
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 3 -setup_margin 5
+added "hold repair"
+
+# Legalization
+# Only new cells and cells that changed width move: every other cell is locked for the placer
+# and released again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base_cells $name] || $name in $pulled} continue
+    set before [$db findMaster [lindex [dict get $base_cells $name] 0]]
+    if {[$before getWidth] == [[$inst getMaster] getWidth]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Change against the base
+set added 0
+set resized 0
+set moved 0
+set names [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set names $name 1
+    if {![dict exists $base_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $base_cells $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+set removed [llength [lmap name [dict keys $base_cells] { if {[dict exists $names $name]} continue; set name }]]
+foreach {what count} [list added $added removed $removed resized $resized moved $moved] {
+    puts $record [format "cells %-8s %5d  %.2f%% of %d" $what $count [expr {100.0 * $count / $counted}] $counted]
+}
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+misses repaired
+report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/eco_setup_ss.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_repaired.txt
+
+# Every signal and clock wire is removed and the guides stay, so the route stage routes the whole
+# design again. Routing only the changed nets on the routed base ran into over a million markers.
+set wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+}
+puts $record "wires removed from $wires nets"
+close $record
+save_stage eco
+puts [read [set file [open $build/eco.txt]]][close $file]
