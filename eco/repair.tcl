@@ -174,7 +174,7 @@ puts $record "drivers sped up: [speed_up 95]"
 # - setup 10 ps, for the reroute.
 # - hold 3 ps: the base repaired hold to 10 ps beyond 5 ps of uncertainty, so thousands of
 #   endpoints sit near 5 ps of slack at 10 ps. A 7 ps margin reached them and took 4,545
-#   buffers, where 3 ps took 863.
+#   buffers, where 3 ps took 865.
 # The delay cells are freed for the hold repair only. Each covers about twice the hold of the
 # smallest buffer, and the ECO's allowance counts cells, not area.
 global_route -start_incremental
