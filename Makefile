@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close reroute fill final images \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close reroute tune fill final images \
 	handoff check-handoff pin-order check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -88,8 +88,12 @@ close: droute
 reroute: close
 	$(call stage,reroute,$(BUILD)/close.odb flow/fmc/reroute.tcl $(SETUP),$(OPENROAD) flow/fmc/reroute.tcl,$(BUILD)/reroute.odb)
 
-fill: reroute
-	$(call stage,fill,$(BUILD)/reroute.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
+# Threshold-voltage swap on the second route: the SLVT twins share outline and pins, so wiring stays.
+tune: reroute
+	$(call stage,tune,$(BUILD)/reroute.odb flow/fmc/tune.tcl flow/fmc/fmc_func.sdc $(SETUP),$(OPENROAD) flow/fmc/tune.tcl,$(BUILD)/tune.odb)
+
+fill: tune
+	$(call stage,fill,$(BUILD)/tune.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
