@@ -90,7 +90,7 @@ reroute: close
 
 # Threshold-voltage swap on the second route: the SLVT twins share outline and pins, so wiring stays.
 tune: reroute
-	$(call stage,tune,$(BUILD)/reroute.odb flow/fmc/tune.tcl flow/fmc/fmc_func.sdc $(SETUP),$(OPENROAD) flow/fmc/tune.tcl,$(BUILD)/tune.odb)
+	$(call stage,tune,$(BUILD)/reroute.odb flow/fmc/tune.tcl flow/fmc/tune_apply.tcl flow/fmc/fmc_func.sdc $(SETUP),$(OPENROAD) flow/fmc/tune.tcl && $(OPENROAD) flow/fmc/tune_apply.tcl,$(BUILD)/tune.odb)
 
 fill: tune
 	$(call stage,fill,$(BUILD)/tune.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
@@ -99,8 +99,10 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
 CELL_GDS := $(addprefix $(ASAP7)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
+# The GDS is streamed from a copy of the DEF in which every wire point with its own end extension
+# starts a new wire, because KLayout reads such a point as the end of the whole wire before it.
 final: fill
-	$(call stage,final,$(BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	$(call stage,final,$(BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(BUILD)/final.def $(BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views for chip integration, in $(BUILD)/handoff
 # A later revision passes its own folder and SDCs (BUILD=build/fmc_eco FUNC_SDC=eco/fmc_func.sdc
@@ -180,7 +182,7 @@ eco-fill: eco-route
 	$(call eco_stage,fill,$(ECO_BUILD)/route.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
 
 eco: eco-fill
-	$(call eco_stage,final,$(ECO_BUILD)/final.def,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)
+	$(call eco_stage,final,$(ECO_BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)
 
 eco-signoff: eco
 	signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

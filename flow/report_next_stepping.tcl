@@ -32,13 +32,14 @@ set corner $::env(FMC_CORNER)
 set mode $::env(FMC_MODE)
 read_db $build/$stage.odb
 read_libraries [list $corner]
-set ::clock_tree_built 1
-read_sdc flow/fmc/fmc_$mode.sdc
 if {![file exists $build/$stage.spef]} {
     puts "ERROR no parasitics $build/$stage.spef"
     exit 1
 }
 read_spef $build/$stage.spef
+# The port budgets' reference register is chosen on the wires loaded when the SDC is read.
+set ::clock_tree_built 1
+read_sdc flow/fmc/fmc_$mode.sdc
 
 # The next stepping's limits
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -108,3 +108,29 @@ Not done
 - Setup at SS is -5.4 ps by the round's estimate. The port buffer's move should gain about 9 ps, by placement estimate only.
 - The hold margin is 3 ps. Routes of the same guides have moved hold by up to 7 ps on other blocks, so some endpoints may fail again after the route.
 - ``make signoff`` does not yet build the ECO.
+
+On the closing-round base
+-------------------------
+
+The round ran again, with the flow of the closing round and its ``tune`` stage as the base (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"), through ``make eco-repair THREADS=4``. That base has 115,411 instances without fill, of which 9,339 are taps, so the shares count from 106,072 cells and macros (3,182 added and 2,121 moved), and the limits file now says so. Its 15 ps hold margin already covers the next stepping's 10 ps uncertainty: no endpoint misses hold at SS, TT or FF in either mode at the ECO SDC. What is left is transition, 2,149 pins over 100 ps at SS (154 at TT, 142 at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO SDC, flow's extraction
+     - Base
+     - After the round
+   * - hold misses, SS / TT / FF, func and shift
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - setup, clk, SS
+     - +14.7 ps
+     - +14.7 ps
+   * - pins over 100 ps, SS / TT / FF
+     - 2,149 / 154 / 142
+     - 3 / 0 / 0
+   * - cells added / removed / resized / moved
+     -
+     - 145 / 0 / 769 / 62 (0.14%, 0%, 0.72%, 0.06%)
+
+The round took 7 min 49 s with a peak of 7.4 GB. Its route, fill, GDS and sign-off were not run in this session: the detailed route needs the machine's memory for about three hours (the base's second route peaked at 33.8 GB), and it could not start before the base's own sign-off had finished.

@@ -146,12 +146,12 @@ max = 11
 figure = "die_area_um2"
 max = 62218
 
-# ECO allowance: 3% added and 2% moved, of the base's 96,167 cells and macros (its 9,339 taps
+# ECO allowance: 3% added and 2% moved, of the base's 106,072 cells and macros (its 9,339 taps
 # and the fill are not counted)
 [[goal]]
 figure = "cells_added"
-max = 2885
+max = 3182
 
 [[goal]]
 figure = "cells_moved"
-max = 1923
+max = 2121

@@ -79,5 +79,13 @@ puts $record "cells swapped to SLVT: [dict size $swapped]"
 summary swapped
 report_check_types -max_slew -max_capacitance -violators > $reports/tune_drv.txt
 close $record
-save_stage tune
 puts [read [set file [open $build/tune.txt]]][close $file]
+
+# Swaps for the routed database
+# Extraction drops the router's patches from the database in memory, so this session is not
+# saved. The swaps are applied to the routed database in a session of their own.
+set file [open $build/tune_swaps.txt w]
+dict for {name master} $swapped {
+    puts $file [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $file
