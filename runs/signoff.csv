@@ -3,16 +3,16 @@ fmc,bench_beats_per_kcycle,1000
 fmc,bench_cycles,10052
 fmc,bench_lookups_per_kcycle,500
 fmc,bench_verdict_latency_max,10
-fmc,cell_area_um2,16772
+fmc,cell_area_um2,17496.2
 fmc,core_area_um2,60052
 fmc,die_area_um2,62218
 fmc,excepted_endpoints,1436
 fmc,exceptions,16
-fmc,hold_slack_ns,-0.014856
+fmc,hold_slack_ns,0.006998
 fmc,max_delays_ns,0.943
 fmc,period_ns,0.9434
-fmc,power_mw,136.025
-fmc,setup_slack_ns,-0.009707
+fmc,power_mw,136.818
+fmc,setup_slack_ns,0.014499
 fmc,synth_cells,65917
 fmc,timed_endpoints,95536
-fmc,wire_length_um,962616
+fmc,wire_length_um,992204

@@ -186,3 +186,23 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      -
      - 16,772 (block 62,218)
      - 2026-12-26-handoff
+   * - 2026-12-26
+     - closing round on the first route (useful skew at the beat counter, repair at 25% transition, 20 ps setup and 15 ps hold margin), second route, SLVT swap on 21 paths, fill, GDS, whole sign-off run
+     - GDS and sign-off (every class passes; verdict FAIL only on the two stale pending rows)
+     - +14.5 / +290.5 (sign-off)
+     - 0 / 0
+     - +7.0 ps at FF, +14.5 ps at TT, +27.4 ps at SS
+     - 0
+     - 0 router violations after seven iterations (32,886 after the first); sign-off routing, DRC and traced LVS pass
+     - 17,496 (20,792 hold buffers, 8.7%)
+     - 2026-12-26-closing-round
+   * - 2026-12-26
+     - next stepping ECO repair round on the closing-round base
+     - repair round and legalization, no route
+     - +14.7 (flow)
+     - 0 / 0
+     - no miss at 10 ps of uncertainty (flow)
+     -
+     -
+     - 145 cells added, 62 moved
+     - 2026-12-26-eco-dev
