@@ -1,7 +1,7 @@
 Closing round: repair on the routed wires, useful skew at the beat counter, and a second route
 ==============================================================================================
 
-This run took the clean route of the closure pass (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round") through the new ``close`` and ``reroute`` stages, then fill, GDS and ``make signoff SIGNOFF_FLAGS=--record``, with the flow of commit eeccc2c. The stages up to the detailed route were not run again: their inputs hash equal to the closure pass's, so their databases were reused. Every figure rests on the fakerams' typical-only views, derated by 10%, and is an estimate where a path or the power touches an SRAM.
+This run took the clean route of the closure pass (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round") through the new ``close``, ``reroute`` and ``tune`` stages, then fill, GDS and ``make signoff SIGNOFF_FLAGS=--record``, with the flow of commit 51574e6 (its ``close`` and ``reroute`` files are those of eeccc2c, with which those two stages ran). The stages up to the detailed route were not run again: their inputs hash equal to the closure pass's, so their databases were reused. Every figure rests on the fakerams' typical-only views, derated by 10%, and is an estimate where a path or the power touches an SRAM.
 
 The reference register
 ----------------------
@@ -16,7 +16,7 @@ On the closure pass the flow read -0.5 ps of setup at SS on the extracted route,
     1.2963 ^ u_tap.beat_count[6]$_SDFFCE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
     -0.0097   slack (VIOLATED)
 
-The port budgets count from the register whose clock arrival is nearest the mean, and ``at_mean_arrival`` chooses that register on the wires loaded when the SDC is read. The closing round and fill read the SDC before the parasitics, so the flow took another register as its reference. Both now read the SDC after the parasitics. The flow then reads -10.3 ps where sign-off read -9.7 ps.
+The port budgets count from the register whose clock arrival is nearest the mean, and ``at_mean_arrival`` chooses that register on the wires loaded when the SDC is read. The closing round and fill had read the SDC before the parasitics, so the flow took another register as its reference. Both now read the SDC after the parasitics. The flow then reads -10.3 ps where sign-off read -9.7 ps.
 
 Useful skew at the beat counter
 -------------------------------
@@ -56,7 +56,7 @@ The round reads the clean route at SS, TT and FF on the flow's extraction, then 
      -
      -
 
-The transition repair found 83 violations at its margin (89 buffers in 78 nets, 9 cells resized). The hold repair found 10,931 endpoints under 15 ps and added 9,814 buffers. It stopped at +6.0 ps at FF (``RSZ-0064``) where more delay would have cut setup below 10 ps. At 10 ps of margin the same repair had found 2,677 endpoints on the closure pass, so about 8,000 endpoints lie between 10 and 15 ps. The round added 9,905 cells to the 105,506 instances and legalized 9,917 new or resized cells, with a largest move of 18.3 um and 3% more wire length by HPWL. The hold buffers now take 8.7% of the cell area (20,792 buffers), against the limit of 10%.
+The transition repair found 83 violations at its margin (89 buffers in 78 nets, 9 cells resized). The hold repair found 10,931 endpoints under 15 ps and added 9,814 buffers. It stopped at +6.0 ps at FF with ``RSZ-0064`` (unable to repair all hold checks within margin), and the endpoints it left were not examined. At 10 ps of margin the same repair had found 2,677 endpoints on the closure pass, so about 8,000 endpoints lie between 10 and 15 ps. The round added 9,905 cells to the 105,506 instances and legalized 9,917 new or resized cells, with a largest move of 18.3 um and 3% more wire length by HPWL. The hold buffers now take 8.7% of the cell area (20,792 buffers), against the limit of 10%.
 
 A second route
 --------------
@@ -106,7 +106,7 @@ The peak was 33.8 GB (32.4 GB on the first route), with 992.2 mm of wire (962.6)
 Setup after the second route
 ----------------------------
 
-On the flow's extraction of the second route, hold held (+27.5, +14.5 and +7.0 ps at SS, TT and FF on ``clk``, +14.3 ps at FF on ``mgmt_clk``), but setup at SS fell from the round's +18.6 ps to -35.6 ps on 21 endpoints. The worst paths run from ``u_fmt.desc_read_pointer`` to the capture banks' write data (-35.6 ps at ``u_cap.u_bank2_lo.u_macro/wd_in[6]``) and from ``u_reset.core_ready`` to the enables of the delay line's clock gate copies (-19.4 ps). Both pass through buffers that the round's transition repair had added (``load_slew43095`` to ``load_slew43098``, ``wire43058``). The setup repair after it timed their new nets without wires (``EST-0027``), so it could not see their cost. The closure pass's global route stage had met the same reset fanout for the same reason (run record "Closure pass", section "Global route and repair").
+On the flow's extraction of the second route, hold held (+27.5, +14.5 and +7.0 ps at SS, TT and FF on ``clk``, +14.3 ps at FF on ``mgmt_clk``), but setup at SS fell from the round's +18.6 ps to -35.6 ps on 21 endpoints. The worst paths run from ``u_fmt.desc_read_pointer`` to the capture banks' write data (-35.6 ps at ``u_cap.u_bank2_lo.u_macro/wd_in[6]``) and from ``u_reset.core_ready`` to the enables of the delay line's clock gate copies (-19.4 ps). Both pass through buffers that the round's transition repair had added (``load_slew43095`` to ``load_slew43098``, ``wire43058``). The setup repair after it timed their new nets without wires (``EST-0027``), so it could not see their cost. The closure pass's global route stage had met the same reset fanout for the same reason (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round", section "Global route and repair").
 
 The kit's LVT, RVT and SLVT cells have the same outline and pin shapes (their LEFs differ only in the threshold-voltage layers), so a new ``tune`` stage swaps cells on the failing paths to their SLVT twins on the routed database, with no change to placement or wiring. Registers, clock gates and clock tree cells keep their masters. One pass swapped 90 cells on the 21 endpoints under 10 ps and took setup at SS to +14.7 ps, with hold unchanged at every corner. The stage took 194 s.
 
@@ -115,7 +115,7 @@ The first version of the stage saved the database from the session in which it h
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt ``tune``, fill and the GDS and ran the whole ``signoff run signoff/fmc.toml`` (3,250 s on eight jobs). Every class passed, slack and electrical included. The verdict line still reads SIGNOFF FAIL, because ``signoff/pending`` listed ``fmc:slack`` and ``fmc:electrical`` from the closure pass, and a pending row under which nothing fails is itself a failure ("nothing fails under the pending row fmc:slack: remove the row"). Both rows are removed. A whole run with the empty list had not finished when these results were written.
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt ``tune``, fill and the GDS and ran the whole ``signoff run signoff/fmc.toml`` (3,250 s on eight jobs). Every class passed, slack and electrical included. The verdict line still reads SIGNOFF FAIL, because ``signoff/pending`` listed ``fmc:slack`` and ``fmc:electrical`` from the closure pass, and a pending row under which nothing fails is itself a failure ("nothing fails under the pending row fmc:slack: remove the row"). Both rows are removed. A whole run with the empty list had not finished when these results were written. The run used the testbench whose reference model predicts every capture and mirror drop (merge 0573b46).
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +160,5 @@ Not run or open
 
 - The cause of the 1.35 million markers with the untouched nets' wires kept was not looked for again.
 - With the second route, ``make signoff`` from a clean checkout now runs the detailed router twice, so its wall time grows by the second route's (see above) to about 7 h 15 min. This run reused the databases up to the first route. A first route stopped after its first iteration would serve the closing round's extraction as well and save about two hours, but that was not tried.
-- The whole sign-off run ran with the testbench whose reference model predicts every capture and mirror drop (merge 0573b46).
+- The whole sign-off run with the empty pending list, which would give the verdict.
+- The next stepping's route, fill, GDS and sign-off (run record "Next stepping ECO: repair round on a copy of the routed base").
