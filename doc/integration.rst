@@ -3,7 +3,7 @@ FMC integration notes
 
 The chip carries twelve FMC units, one for each group of four ingress ports. Each unit is a hardened block named ``fmc``, 211.410 um wide and 294.300 um tall, with its own tap, verdict, mirror egress, ring and drain ports. This page says what the chip must provide around a unit and what software must do. The ports, packets and registers are defined in the FMC interface specification, and the floorplan, clocking and power grid in the FMC plan.
 
-The block is routed, and the views listed under Hand-off views are built from the routed database of the closure pass (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round"). That database is not signed off. Inside the block, setup misses by 9.7 ps at SS on three endpoints and hold by up to 14.9 ps at FF on 565 endpoints, and 77 pins exceed the 150 ps transition limit at SS. The views must be built again once the block is signed off.
+The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its whole sign-off run still read SIGNOFF FAIL, only because two pending rows that it found passing were still listed. Figures below that name the closure pass come from the database before the closing round.
 
 Pins
 ----
@@ -72,7 +72,7 @@ Each domain may be reset alone, also in mid-traffic. The same section lists what
 Port budgets
 ------------
 
-In functional operation the budgets below are the specification's. They count from the mean clock arrival at the unit's port registers, which stay within 47 ps of that mean at every corner (24.8 ps at SS and 22.0 ps at FF on ``clk``, 8.9 and 9.6 ps on ``mgmt_clk``, closure pass).
+In functional operation the budgets below are the specification's. They count from the mean clock arrival at the unit's port registers, which stay within 47 ps of that mean at every corner (25.7 ps at SS and 22.6 ps at FF on ``clk``, 9.1 and 10.1 ps on ``mgmt_clk``, closing-round run).
 
 .. list-table:: Mode ``func``
    :header-rows: 1
@@ -170,14 +170,14 @@ Every flop is on a chain, and no chain crosses a clock domain:
      - mgmt_clk
      - 984
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so the data is inverted at every flop. Chains 5 and 9, with an odd number of flops, return the pattern inverted, and the others return it as it was shifted in. The order of the flops in each chain, from ``scan_in`` to ``scan_out``, is delivered as ``fmc_scan_chains.txt``. The scan flush simulation of the closure pass shifted a pattern through all 18 chains (21,966 flops) of the final netlist.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverted output, so the data is inverted at every flop. Chains 5 and 9, with an odd number of flops, return the pattern inverted, and the others return it as it was shifted in. The order of the flops in each chain, from ``scan_in`` to ``scan_out``, is delivered as ``fmc_scan_chains.txt``. The scan flush simulation of the closing-round run shifted a pattern through all 18 chains (21,966 flops) of the final netlist.
 
 Power and IR drop
 -----------------
 
 The block has one supply, 0.7 V at TT (0.63 V at SS, 0.77 V at FF). Its supply pins are the M9 straps of its grid, 1.6 um wide from y = 2.151 to 292.149 um, with VDD and VSS alternating every 4 um, so each rail has a strap every 8 um.
 
-The block's share of the static IR drop is the specification's 2.5% per rail (17.5 mV at 0.7 V), measured from feed points at 44 bump sites, 22 per rail. The chip's own drop from its supply to the bumps adds to the block's, so the chip's budget must leave the block these 2.5%. The closure pass's sign-off run read 1.64% on VDD and 1.58% on VSS. The bumps are 16 um pads in eight columns, each pad over two M9 straps of its rail:
+The block's share of the static IR drop is the specification's 2.5% per rail (17.5 mV at 0.7 V), measured from feed points at 44 bump sites, 22 per rail. The chip's own drop from its supply to the bumps adds to the block's, so the chip's budget must leave the block these 2.5%. The closing-round run's sign-off read 1.64% on VDD and 1.61% on VSS. The bumps are 16 um pads in eight columns, each pad over two M9 straps of its rail:
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The block's share of the static IR drop is the specification's 2.5% per rail (17
      - 40.16, 136.16
      - 50 to 250, every 50
 
-The chip must put its bumps on these sites, or the drop must be measured again. The closure pass's sign-off run gives 136.0 mW for the block at TT, the sign-off command's default corner. That figure and the drop are estimates, because the SRAM models carry no power. The SRAMs are counted at the specification's full-load figures:
+The chip must put its bumps on these sites, or the drop must be measured again. The closing-round run's sign-off gives 136.8 mW for the block at TT, the sign-off command's default corner. That figure and the drop are estimates, because the SRAM models carry no power. The SRAMs are counted at the specification's full-load figures:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Hand-off views
 
 ``make handoff`` writes the views into ``handoff/`` of a build folder, and ``make check-handoff`` then compares each of them with the layout that it came from (LEF size and pins, netlist ports, Liberty area, pins and supply pins, SPEF ports and nets, pin order, scan chains against the netlist's scan flops, GDS top cell and extent, SDC copies) and fails on any mismatch. The next stepping's ECO revision is built the same way from its own folder and constraints (``BUILD=build/fmc_eco FUNC_SDC=eco/fmc_func.sdc SHIFT_SDC=eco/fmc_shift.sdc``, with ``HANDOFF_AFTER`` naming the target that builds its final database).
 
-The views of the closure-pass database are these (run record "Hand-off views of the closure-pass database"):
+The views of the closing-round database were written in 255 s and passed ``make check-handoff`` (the pin order is the committed one). Their sizes are those of the closure-pass views below (run record "Hand-off views of the closure-pass database"), except the GDS (193.0 MB), the netlist (14.0 MB) and each SPEF (198.6 MB):
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ The kit has one set of extraction rules, and sign-off reads the same extraction 
 
 Each timing view is written in an OpenROAD session with its corner alone, because with several corners loaded every view got the slow corner's clock-to-output. The arcs count from the clock pins and include the block's clock tree. The views give its insertion delay as the minimum and maximum clock tree path, while the port budgets count from the mean arrival at the registers. At the top, a port's budget from the specification therefore corresponds to the view's arc less that mean. For example, the slowest ``vrd_*`` output leaves 651.0 ps after the ``clk`` pin at SS into 4 fF, which is 246.2 ps after the mean arrival.
 
-.. list-table:: Clock insertion (rising edge, closure-pass database)
+.. list-table:: Clock insertion (rising edge, views of the closure-pass database; not yet read again from the closing-round views)
    :header-rows: 1
 
    * - Clock
@@ -340,4 +340,4 @@ What the timing views leave out
 Estimates
 ---------
 
-The ASAP7 fakerams have one timing view, typical only, which the SDC derates by 10%, and no power model. Every figure that rests on them is an estimate: the block's internal setup and hold slack wherever a path starts or ends at an SRAM, the SRAM clock offset (at least 48.6 ps at FF and 71.9 ps at SS, closure pass), the power (136.0 mW) and the IR drop (1.64% and 1.58%). The port arcs in the Liberty views and the port budgets above do not pass through an SRAM, because every port is registered inside the block.
+The ASAP7 fakerams have one timing view, typical only, which the SDC derates by 10%, and no power model. Every figure that rests on them is an estimate: the block's internal setup and hold slack wherever a path starts or ends at an SRAM, the SRAM clock offset (at least 49.0 ps at FF and 71.3 ps at SS, closing-round run), the power (136.8 mW) and the IR drop (1.64% and 1.61%). The port arcs in the Liberty views and the port budgets above do not pass through an SRAM, because every port is registered inside the block.
