@@ -46,7 +46,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On a clean clone it took about 16 minutes at four threads.
 
-`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. From a clean checkout it now runs the detailed router twice and takes about 7 h 15 min: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs on a machine shared with other runs (27 minutes alone on the closure pass), and about 13 minutes of own checks. `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. On the closure-pass database they took 262 to 313 s and passed the check (run record "Hand-off views of the closure-pass database"). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
+`make signoff` builds the level from a clean checkout to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). A check of our own fails the target unless `signoff/pending` lists it. From a clean checkout it now runs the detailed router twice and takes about 7 h 15 min: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs on a machine shared with other runs (27 minutes alone on the closure pass), and about 13 minutes of own checks. `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. On the closure-pass database they took 262 to 313 s and passed the check (run record "Hand-off views of the closure-pass database"), and on the closing-round database 255 s, and passed it too. The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
 ## Layout of the repository
 
