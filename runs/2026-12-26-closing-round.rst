@@ -115,7 +115,7 @@ The first version of the stage saved the database from the session in which it h
 Sign-off
 --------
 
-``make signoff SIGNOFF_FLAGS=--record`` rebuilt ``tune``, fill and the GDS and ran the whole ``signoff run signoff/fmc.toml`` (3,250 s on eight jobs). Every class passed, slack and electrical included. The verdict line still reads SIGNOFF FAIL, because ``signoff/pending`` listed ``fmc:slack`` and ``fmc:electrical`` from the closure pass, and a pending row under which nothing fails is itself a failure ("nothing fails under the pending row fmc:slack: remove the row"). Both rows are removed. A whole run with the empty list had not finished when these results were written. The run used the testbench whose reference model predicts every capture and mirror drop (merge 0573b46).
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt ``tune``, fill and the GDS and ran the whole ``signoff run signoff/fmc.toml`` (3,250 s on eight jobs). Every class passed, slack and electrical included. The verdict line still reads SIGNOFF FAIL, because ``signoff/pending`` listed ``fmc:slack`` and ``fmc:electrical`` from the closure pass, and a pending row under which nothing fails is itself a failure ("nothing fails under the pending row fmc:slack: remove the row"). Both rows are removed. A second whole run on the same layout with the empty list (``signoff run signoff/fmc.toml -j 8 --record``, from the files of commit 51574e6) ended ``SIGNOFF PASS fmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` in 3,042 s, with the same figures. The run used the testbench whose reference model predicts every capture and mirror drop (merge 0573b46).
 
 .. list-table::
    :header-rows: 1
@@ -160,5 +160,4 @@ Not run or open
 
 - The cause of the 1.35 million markers with the untouched nets' wires kept was not looked for again.
 - With the second route, ``make signoff`` from a clean checkout now runs the detailed router twice, so its wall time grows by the second route's (see above) to about 7 h 15 min. This run reused the databases up to the first route. A first route stopped after its first iteration would serve the closing round's extraction as well and save about two hours, but that was not tried.
-- The whole sign-off run with the empty pending list, which would give the verdict.
 - The next stepping's route, fill, GDS and sign-off (run record "Next stepping ECO: repair round on a copy of the routed base").

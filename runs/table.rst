@@ -188,7 +188,7 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 2026-12-26-handoff
    * - 2026-12-26
      - closing round on the first route (useful skew at the beat counter, repair at 25% transition, 20 ps setup and 15 ps hold margin), second route, SLVT swap on 21 paths, fill, GDS, whole sign-off run
-     - GDS and sign-off (every class passes; verdict FAIL only on the two stale pending rows)
+     - GDS and sign-off: SIGNOFF PASS (after the two stale pending rows were removed)
      - +14.5 / +290.5 (sign-off)
      - 0 / 0
      - +7.0 ps at FF, +14.5 ps at TT, +27.4 ps at SS

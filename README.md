@@ -6,7 +6,7 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 ## Status
 
-The design passes every class of the sign-off command, but it is **not yet signed off by a whole run's verdict**. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route") took the closure pass's clean route through the closing round, a second detailed route and a threshold-voltage swap, with the flow of commit 51574e6, and ran `make signoff SIGNOFF_FLAGS=--record`. The stages up to the first detailed route are the closure pass's (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round"), whose inputs hash equal to this commit's files. That run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +14.5 ps at SS, hold +7.0 ps at FF), electrical (no pin over 150 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. Its verdict line still reads SIGNOFF FAIL, only because `signoff/pending` still listed slack and electrical from the closure pass, and the command fails a pending row under which nothing fails. The two rows are removed, so `signoff/pending` is empty, but a whole run with the empty list had not finished when this was written. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
+The base revision is **signed off**: a whole `signoff run signoff/fmc.toml --record` on the closing-round layout ended SIGNOFF PASS (28 classes passed, none failed). The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route") took the closure pass's clean route through the closing round, a second detailed route and a threshold-voltage swap, with the flow of commit 51574e6, and ran `make signoff SIGNOFF_FLAGS=--record`. The stages up to the first detailed route are the closure pass's (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round"), whose inputs hash equal to this commit's files. That run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +14.5 ps at SS, hold +7.0 ps at FF), electrical (no pin over 150 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. Its verdict line read SIGNOFF FAIL, only because `signoff/pending` still listed slack and electrical from the closure pass, and the command fails a pending row under which nothing fails. With the two rows removed (`signoff/pending` is now empty), a second whole run on the same layout, from the files of commit 51574e6, ended SIGNOFF PASS in 3,042 s and wrote the same figures to `runs/signoff.csv`. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
 The next stepping's ECO (`make eco-repair`, `eco-route`, `eco-fill`, `eco`, `eco-signoff`, configuration `signoff/fmc_eco.toml`) has run its repair round on this base only: 145 cells added (0.14%) and 62 moved (0.06%) of 106,072, with no hold miss at 10 ps of uncertainty before or after and 2,149 pins over 100 ps at SS brought to 3 by the flow's estimate (run record "Next stepping ECO: repair round on a copy of the routed base", last section). Its route, fill, GDS and sign-off have not run, so the next stepping is not signed off, and release 1.0 has not been made.
 
@@ -34,7 +34,7 @@ Figures are from the closing-round run on the flow of commit 51574e6 unless a ro
 | RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | same run |
 | next stepping (ECO) | 10 ps hold uncertainty, 100 ps data transition, at most 3% added and 2% moved | repair round only: 0 hold misses, 3 pins over 100 ps at SS (estimate), 145 added and 62 moved; route and sign-off not run | `make eco-repair` |
 
-Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` is empty. What is still open: a whole sign-off run with that empty list, the next stepping's route and sign-off, a clean build's length (two detailed routes, about 7 h 15 min), and the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open").
+Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` is empty. What is still open: the next stepping's route and sign-off (so release 1.0 is not made), a clean build's length (two detailed routes, about 7 h 15 min), and the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open").
 
 ## Tools
 
