@@ -153,10 +153,20 @@ check-reset: fill
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
+# Both revisions: the base, then the next stepping's ECO on the base's final database. Each is
+# judged by the command and by the own checks on its own layout; any failure fails the target,
+# but the second revision is still built and judged after a failure of the first.
 signoff: final
 	@status=0; \
 	signoff run signoff/fmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	MAKE="$(MAKE)" flow/own_checks.sh || status=1; \
+	if $(MAKE) --no-print-directory eco; then \
+		signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+		MAKE="$(MAKE)" flow/own_checks.sh eco || status=1; \
+	else \
+		echo "next stepping: the ECO did not build, so it is not signed off"; \
+		status=1; \
+	fi; \
 	exit $$status
 
 # Next stepping: an ECO on the routed base, built in its own folder
@@ -170,7 +180,8 @@ ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
 # $(call eco_stage,NAME,INPUTS,COMMAND,OUTPUT): the stage macro with its stamp and log in ECO_BUILD
 eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 
-.PHONY: eco-repair eco-route eco-fill eco eco-signoff
+.PHONY: eco-repair eco-route eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
+	eco-check-scan eco-check-reset
 
 eco-repair: $(ECO_AFTER)
 	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
@@ -185,4 +196,26 @@ eco: eco-fill
 	$(call eco_stage,final,$(ECO_BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)
 
 eco-signoff: eco
-	signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@status=0; \
+	signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	MAKE="$(MAKE)" flow/own_checks.sh eco || status=1; \
+	exit $$status
+
+# The own checks on the next stepping's layout. The clock tree, the clock limit (80 ps) and every
+# budget are the base's, so the clock checks read the base's SDC; the scan chains are the base's.
+ECO_CHECK_ENV = env FMC_BUILD=$(ECO_BUILD)
+
+eco-check-clock-slew: eco
+	$(ECO_CHECK_ENV) $(OPENROAD) flow/check_clock_slew.tcl
+
+eco-check-clock-offset: eco
+	$(ECO_CHECK_ENV) $(OPENROAD) flow/check_clock_offset.tcl
+
+eco-check-cells: eco
+	$(ECO_CHECK_ENV) $(OPENROAD) flow/check_cells.tcl
+
+eco-check-scan: eco
+	tests/scan/run_scan_flush.sh $(ECO_BUILD)/final.v $(ECO_BASE)/scan_chains.txt
+
+eco-check-reset: eco
+	tests/reset_x/run_reset_x.sh $(ECO_BUILD)/final.v

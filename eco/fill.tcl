@@ -5,9 +5,6 @@ source flow/lib/platform.tcl
 set_thread_count $threads
 
 load_stage route {SS TT FF}
-set ::clock_tree_built 1
-read_constraints eco/fmc_eco_func.sdc
-unset_case_analysis [get_ports {scan_en scan_mode}]
 source $platform/setRC.tcl
 set reports $build/reports
 file mkdir $reports
@@ -33,6 +30,14 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/final.spef
+}
+# The SDC is read on the extracted wires, so that the port budgets count from the extracted mean
+# clock arrival, as at sign-off, and the parasitics once more after it, as in the repair round.
+set ::clock_tree_built 1
+read_constraints eco/fmc_eco_func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
 foreach corner {ss tt ff} {
     read_spef -corner $corner $build/final.spef
 }

@@ -172,9 +172,10 @@ puts $record "drivers sped up: [speed_up 95]"
 # - transition 5% (95 ps), as for the drivers above: every buffer counts against the 3% of
 #   added cells, and the reroute keeps the guides.
 # - setup 10 ps, for the reroute.
-# - hold 3 ps: the base repaired hold to 10 ps beyond 5 ps of uncertainty, so thousands of
-#   endpoints sit near 5 ps of slack at 10 ps. A 7 ps margin reached them and took 4,545
-#   buffers, where 3 ps took 865.
+# - hold 8 ps: the second route of the closing round took the worst hold at FF from the 15 ps
+#   that its repair left to 7.0 ps, so a route of the same guides can move hold by 8 ps. On the
+#   closing-round base, 8 ps took 35 hold cells and 3 ps took 5. (On the closure pass's base,
+#   repaired to only 10 ps beyond 5 ps of uncertainty, 7 ps had taken 4,545 buffers.)
 # The delay cells are freed for the hold repair only. Each covers about twice the hold of the
 # smallest buffer, and the ECO's allowance counts cells, not area.
 global_route -start_incremental
@@ -208,7 +209,7 @@ set pulled [lsort -unique $pulled]
 puts $record "port buffers moved to their pins: [llength $pulled] ([join $pulled {, }])"
 
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 3 -setup_margin 5
+repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
 
 # Second pass
@@ -243,7 +244,7 @@ foreach bterm [$block getBTerms] {
 }
 added "port buffers"
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 3 -setup_margin 5
+repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
 
 # Legalization

@@ -1,17 +1,25 @@
 #!/bin/sh
 # The project's own checks on the final layout, each open while signoff/pending lists one of its keys
+# usage: flow/own_checks.sh        the base revision (keys fmc:KEY)
+#        flow/own_checks.sh eco    the next stepping (make targets eco-check-*, keys fmc_eco:KEY)
 set -u
 cd "$(dirname "$0")/.."
 make=${MAKE:-make}
 status=0
+case "${1:-base}" in
+    base) prefix=""; name=fmc ;;
+    eco) prefix="eco-"; name=fmc_eco ;;
+    *) echo "own_checks.sh: unknown revision '$1'"; exit 2 ;;
+esac
 
 for entry in check-clock-slew:clock_transition check-clock-offset:port_register_skew,sram_clock_offset \
         check-cells:hold_buffer_area,slvt_share check-scan:scan_shift_sim check-reset:four_state_sim; do
-    target=${entry%%:*}
+    target=$prefix${entry%%:*}
     keys=$(echo "${entry#*:}" | tr , ' ')
     listed=""
     for key in $keys; do
-        if grep -q "^$key " signoff/pending; then
+        if grep -q "^\(fmc:\)\{0,1\}$key " signoff/pending && [ "$name" = fmc ] \
+                || grep -q "^$name:$key " signoff/pending; then
             listed="$listed $key"
         fi
     done
