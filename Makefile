@@ -105,9 +105,9 @@ final: fill
 	$(call stage,final,$(BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(BUILD)/final.def $(BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views for chip integration, in $(BUILD)/handoff
-# A later revision passes its own folder and SDCs (BUILD=build/fmc_eco FUNC_SDC=eco/fmc_func.sdc
-# SHIFT_SDC=eco/fmc_shift.sdc), and in HANDOFF_AFTER the target that builds its final database.
-# With HANDOFF_AFTER empty, the final database already in the folder is taken as it is.
+# A later revision passes its own folder and SDCs, and in HANDOFF_AFTER the target that builds its
+# final database; with HANDOFF_AFTER empty, the final database already in the folder is taken as it
+# is. The next stepping's views are made so by eco-handoff and checked by eco-check-handoff.
 FUNC_SDC ?= flow/fmc/fmc_func.sdc
 SHIFT_SDC ?= flow/fmc/fmc_shift.sdc
 HANDOFF_AFTER ?= final
@@ -181,7 +181,7 @@ ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
 eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 
 .PHONY: eco-repair eco-route eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
-	eco-check-scan eco-check-reset
+	eco-check-scan eco-check-reset eco-handoff eco-check-handoff
 
 eco-repair: $(ECO_AFTER)
 	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
@@ -200,6 +200,17 @@ eco-signoff: eco
 	signoff run signoff/fmc_eco.toml -D build=$(ECO_BUILD) -D base=$(ECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	MAKE="$(MAKE)" flow/own_checks.sh eco || status=1; \
 	exit $$status
+
+# Hand-off views of the next stepping, from its final database and SDCs. Its scan chains are the
+# base's, since the ECO adds no flop and keeps the chains' order.
+ECO_HANDOFF = BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) FUNC_SDC=eco/fmc_eco_func.sdc SHIFT_SDC=eco/fmc_eco_shift.sdc HANDOFF_AFTER=
+
+eco-handoff: eco
+	cp $(ECO_BASE)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-check-handoff: eco-handoff
+	$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF)
 
 # The own checks on the next stepping's layout. The clock tree, the clock limit (80 ps) and every
 # budget are the base's, so the clock checks read the base's SDC; the scan chains are the base's.

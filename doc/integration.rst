@@ -3,7 +3,7 @@ FMC integration notes
 
 The chip carries twelve FMC units, one for each group of four ingress ports. Each unit is a hardened block named ``fmc``, 211.410 um wide and 294.300 um tall, with its own tap, verdict, mirror egress, ring and drain ports. This page says what the chip must provide around a unit and what software must do. The ports, packets and registers are defined in the FMC interface specification, and the floorplan, clocking and power grid in the FMC plan.
 
-The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its whole sign-off run still read SIGNOFF FAIL, only because two pending rows that it found passing were still listed. Figures below that name the closure pass come from the database before the closing round.
+The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round.
 
 Pins
 ----
@@ -256,7 +256,7 @@ The egress follows a valid/ready handshake and holds its beat while ``mir_ready`
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``handoff/`` of a build folder, and ``make check-handoff`` then compares each of them with the layout that it came from (LEF size and pins, netlist ports, Liberty area, pins and supply pins, SPEF ports and nets, pin order, scan chains against the netlist's scan flops, GDS top cell and extent, SDC copies) and fails on any mismatch. The next stepping's ECO revision is built the same way from its own folder and constraints (``BUILD=build/fmc_eco FUNC_SDC=eco/fmc_func.sdc SHIFT_SDC=eco/fmc_shift.sdc``, with ``HANDOFF_AFTER`` naming the target that builds its final database).
+``make handoff`` writes the views into ``handoff/`` of a build folder, and ``make check-handoff`` then compares each of them with the layout that it came from (LEF size and pins, netlist ports, Liberty area, pins and supply pins, SPEF ports and nets, pin order, scan chains against the netlist's scan flops, GDS top cell and extent, SDC copies) and fails on any mismatch. The next stepping's ECO revision is built the same way from its own folder and constraints (``BUILD=build/fmc_eco ECO_BASE=build/fmc FUNC_SDC=eco/fmc_eco_func.sdc SHIFT_SDC=eco/fmc_eco_shift.sdc HANDOFF_AFTER=eco``).
 
 The views of the closing-round database were written in 255 s and passed ``make check-handoff`` (the pin order is the committed one). Their sizes are those of the closure-pass views below (run record "Hand-off views of the closure-pass database"), except the GDS (193.0 MB), the netlist (14.0 MB) and each SPEF (198.6 MB):
 
@@ -293,9 +293,9 @@ The views of the closing-round database were written in 255 s and passed ``make 
 
 The kit has one set of extraction rules, and sign-off reads the same extraction at every corner, so the three SPEF files are the same. The SDCs are the block's own. They take the reference register of each port budget from the procedure ``at_mean_arrival`` that the sign-off command supplies, so they can be read as they stand only where that command is installed.
 
-Each timing view is written in an OpenROAD session with its corner alone, because with several corners loaded every view got the slow corner's clock-to-output. The arcs count from the clock pins and include the block's clock tree. The views give its insertion delay as the minimum and maximum clock tree path, while the port budgets count from the mean arrival at the registers. At the top, a port's budget from the specification therefore corresponds to the view's arc less that mean. For example, the slowest ``vrd_*`` output leaves 651.0 ps after the ``clk`` pin at SS into 4 fF, which is 246.2 ps after the mean arrival.
+Each timing view is written in an OpenROAD session with its corner alone, because with several corners loaded every view got the slow corner's clock-to-output. The arcs count from the clock pins and include the block's clock tree. The views give its insertion delay as the minimum and maximum clock tree path, while the port budgets count from the mean arrival at the registers. At the top, a port's budget from the specification therefore corresponds to the view's arc less that mean. For example, in the closing-round views the slowest ``vrd_*`` output (``vrd_data[9]``, rising) leaves 657.1 ps after the ``clk`` pin at SS into 4 fF, which is 250.9 ps after the mean arrival of 406.2 ps.
 
-.. list-table:: Clock insertion (rising edge, views of the closure-pass database; not yet read again from the closing-round views)
+.. list-table:: Clock insertion (rising edge, views of the closing-round database; the mean arrival is the one that ``make handoff`` prints in its log)
    :header-rows: 1
 
    * - Clock
@@ -304,28 +304,28 @@ Each timing view is written in an OpenROAD session with its corner alone, becaus
      - Mean arrival at the registers
    * - ``clk``
      - SS
-     - 252 to 449 ps
-     - 404.8 ps
+     - 253 to 452 ps
+     - 406.2 ps
    * - ``clk``
      - TT
-     - 194 to 351 ps
-     - 316.2 ps
+     - 195 to 352 ps
+     - 317.3 ps
    * - ``clk``
      - FF
-     - 162 to 295 ps
-     - 266.0 ps
+     - 162 to 296 ps
+     - 267.0 ps
    * - ``mgmt_clk``
      - SS
-     - 207 to 237 ps
-     - 223.9 ps
+     - 208 to 238 ps
+     - 224.8 ps
    * - ``mgmt_clk``
      - TT
-     - 159 to 184 ps
-     - 173.1 ps
+     - 160 to 184 ps
+     - 173.9 ps
    * - ``mgmt_clk``
      - FF
      - 132 to 156 ps
-     - 144.5 ps
+     - 145.2 ps
 
 What the timing views leave out
 -------------------------------

@@ -399,11 +399,26 @@ def check_chains(report, path, ports, instances):
 
 
 # Constraints
+def flat_sdc(path):
+    """The SDC's lines with each source of a relative path replaced by that file's lines, as the
+    hand-off script writes them."""
+    lines = []
+    for line in open(path).read().rstrip("\n").split("\n"):
+        match = re.match(r"^\s*source\s+(\S+)\s*$", line)
+        if match and not os.path.isabs(match.group(1)):
+            included = match.group(1)
+            lines += [f"# ---- {included}, as {path} sources it"] + flat_sdc(included) + [f"# ---- end of {included}"]
+        else:
+            lines.append(line)
+    return lines
+
+
 def check_sdc(report, path, source):
     problems = []
-    if open(path, "rb").read() != open(source, "rb").read():
-        problems.append(f"{os.path.basename(path)} differs from {source}")
-    report.result(f"constraints {os.path.basename(path)}", problems, f"the same as {source}")
+    expected = "\n".join(flat_sdc(source)) + "\n"
+    if open(path).read() != expected:
+        problems.append(f"{os.path.basename(path)} differs from {source} with its project sources written in")
+    report.result(f"constraints {os.path.basename(path)}", problems, f"the same as {source} with its project sources written in")
 
 
 # Layout stream

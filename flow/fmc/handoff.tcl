@@ -21,6 +21,24 @@ dict for {mode file} $sdc_files {
     }
 }
 
+# An SDC that sources another of the project's SDCs (the next stepping's source the base's) is
+# delivered with that file written in its place, so that the view and the delivered copy hold
+# every command. A source of an absolute path (the sign-off command's procedures) stays a source.
+proc flat_sdc {path} {
+    set lines {}
+    foreach line [split [string trimright [read [set file [open $path]]][close $file] \n] \n] {
+        if {[regexp {^\s*source\s+(\S+)\s*$} $line -> included] && [file pathtype $included] eq "relative"} {
+            if {![file exists $included]} {
+                error "$path sources $included, which is missing"
+            }
+            lappend lines "# ---- $included, as $path sources it" {*}[flat_sdc $included] "# ---- end of $included"
+        } else {
+            lappend lines $line
+        }
+    }
+    return $lines
+}
+
 # Inputs
 # A database without extracted parasitics is timed on estimated wires only when FMC_ALLOW_ESTIMATE
 # is 1, which serves to try the views on a placed database before routing.
@@ -45,8 +63,7 @@ if {[info exists ::env(FMC_CORNER)]} {
     # write_timing_model adds the delay of the clock port's driving cell to every arc (11 ps at SS),
     # so the view is written from a copy of the functional SDC without set_driving_cell.
     set source [dict get $sdc_files func]
-    set lines [split [read [set file [open $source]]][close $file] \n]
-    set lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    set lines [lsearch -all -inline -not -regexp [flat_sdc $source] {^\s*set_driving_cell\s}]
     if {[lsearch -regexp $lines {set_driving_cell}] >= 0} {
         error "$source sets a driving cell in a form that is not removed"
     }
@@ -223,7 +240,9 @@ close $file
 
 # Constraints of each mode
 dict for {mode source} $sdc_files {
-    file copy -force $source $handoff/fmc_$mode.sdc
+    set file [open $handoff/fmc_$mode.sdc w]
+    puts $file [join [flat_sdc $source] \n]
+    close $file
 }
 
 # Parasitics, scan chains and layout
