@@ -180,7 +180,7 @@ ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
 # $(call eco_stage,NAME,INPUTS,COMMAND,OUTPUT): the stage macro with its stamp and log in ECO_BUILD
 eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 
-.PHONY: eco-repair eco-route eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
+.PHONY: eco-repair eco-route eco-tune eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
 	eco-check-scan eco-check-reset eco-handoff eco-check-handoff
 
 eco-repair: $(ECO_AFTER)
@@ -189,8 +189,13 @@ eco-repair: $(ECO_AFTER)
 eco-route: eco-repair
 	$(call eco_stage,route,$(ECO_BUILD)/eco.odb eco/route.tcl $(SETUP),$(ECO_ENV) $(OPENROAD) eco/route.tcl,$(ECO_BUILD)/route.odb)
 
-eco-fill: eco-route
-	$(call eco_stage,fill,$(ECO_BUILD)/route.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
+# Threshold-voltage swap on the route: setup under 5 ps and transition over 97 ps, with SLVT twins
+# that share outline and pins, so the wiring stays.
+eco-tune: eco-route
+	$(call eco_stage,tune,$(ECO_BUILD)/route.odb eco/tune.tcl eco/tune_apply.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/tune.tcl && $(ECO_ENV) $(OPENROAD) eco/tune_apply.tcl,$(ECO_BUILD)/tune.odb)
+
+eco-fill: eco-tune
+	$(call eco_stage,fill,$(ECO_BUILD)/tune.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
 
 eco: eco-fill
 	$(call eco_stage,final,$(ECO_BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)
