@@ -6,7 +6,7 @@
 # - the driver of each net with a pin over 97 ps of transition at any corner (the next
 #   stepping's limit is 100 ps; the route leaves the repair round's estimate behind).
 # Registers, clock gates, clock tree cells and macros keep their masters, so the tree, the scan
-# links and the frozen logic stay as routed. The swaps are written to a list, and a second
+# links and the frozen logic stay as routed, and so does a cell with little hold slack. The swaps are written to a list, and a second
 # session (tune_apply.tcl) applies them to the routed database, because extraction drops the
 # router's patches from the database in memory.
 
@@ -68,12 +68,26 @@ proc twin_of {inst} {
     return [lindex $twin 0]
 }
 
+# A faster cell takes hold from the paths through it, so a cell whose output has less than 8 ps
+# of hold slack at any corner (the ECO's hold margin before the route) keeps its master.
+set hold_guard 8
+set kept_for_hold 0
 set swapped [dict create]
 proc swap {inst} {
-    global swapped
+    global swapped hold_guard kept_for_hold
     if {[dict exists $swapped [$inst getName]]} { return 0 }
     set twin [twin_of $inst]
     if {$twin eq ""} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold_guard} {
+            incr kept_for_hold
+            return 0
+        }
+    }
     dict set swapped [$inst getName] [[$inst getMaster] getName]
     replace_cell [get_cells [$inst getName]] $twin
     return 1
@@ -119,17 +133,22 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     set paths [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $margin]
     if {![llength $paths]} break
-    set count 0
+    # The cells are gathered before any swap, because a swap and the hold query behind it update
+    # the timing and leave the paths found before them invalid.
+    set cells {}
     foreach path $paths {
         foreach point [get_property $path points] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
-            incr count [swap $inst]
+            lappend cells [get_cells -of_objects [get_property $point pin]]
         }
+    }
+    set count 0
+    foreach cell [lsort -unique $cells] {
+        incr count [swap [sta::sta_to_db_inst $cell]]
     }
     puts $record "setup pass $pass: [llength $paths] endpoints under $margin ps at SS, $count cells swapped to SLVT"
     if {$count == 0} break
 }
-puts $record "cells swapped to SLVT: [dict size $swapped]"
+puts $record "cells swapped to SLVT: [dict size $swapped]; kept for hold (under $hold_guard ps at their output): $kept_for_hold"
 summary swapped
 close $record
 puts [read [set file [open $build/tune.txt]]][close $file]
