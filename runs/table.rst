@@ -206,3 +206,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      -
      - 145 cells added, 62 moved
      - 2026-12-26-eco-dev
+   * - 2026-12-26
+     - next stepping ECO: repair (8 ps hold margin), whole route, SLVT swap, sign-off
+     - sign-off (SIGNOFF FAIL: electrical)
+     - +0.5 / +293.7
+     - 0
+     - +5.0 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations; sign-off routing, DRC and traced LVS pass
+     - 17,516 (175 cells added, 62 moved)
+     - 2026-12-26-eco
