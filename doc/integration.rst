@@ -3,7 +3,7 @@ FMC integration notes
 
 The chip carries twelve FMC units, one for each group of four ingress ports. Each unit is a hardened block named ``fmc``, 211.410 um wide and 294.300 um tall, with its own tap, verdict, mirror egress, ring and drain ports. This page says what the chip must provide around a unit and what software must do. The ports, packets and registers are defined in the FMC interface specification, and the floorplan, clocking and power grid in the FMC plan.
 
-The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round.
+The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round. The next stepping's views (section Hand-off views) come from the ECO run's database, which is not signed off: its sign-off failed only on transition at the next stepping's 100 ps limit.
 
 Pins
 ----
@@ -326,6 +326,45 @@ Each timing view is written in an OpenROAD session with its corner alone, becaus
      - FF
      - 132 to 156 ps
      - 145.2 ps
+
+Views of the next stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the same set of views from the next stepping's final database (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), and ``make eco-check-handoff`` passed every check on them, the committed pin order included: the ECO keeps the outline, the pins and the scan chains. The views took 259 s. The delivered SDCs are the next stepping's, with the base's SDC that they source written in, so that they hold every command (5.4 kB and 4.1 kB). The GDS is 193.4 MB, the netlist 14.1 MB and each SPEF 199.2 MB. That revision is not signed off (see the README), so neither are its views.
+
+.. list-table:: Clock insertion of the next stepping's views (rising edge; mean arrival from the ``make eco-handoff`` log)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Shortest and longest clock tree path in the view
+     - Mean arrival at the registers
+   * - ``clk``
+     - SS
+     - 252 to 450 ps
+     - 405.4 ps
+   * - ``clk``
+     - TT
+     - 194 to 352 ps
+     - 316.6 ps
+   * - ``clk``
+     - FF
+     - 162 to 297 ps
+     - 266.3 ps
+   * - ``mgmt_clk``
+     - SS
+     - 209 to 238 ps
+     - 225.1 ps
+   * - ``mgmt_clk``
+     - TT
+     - 161 to 184 ps
+     - 174.2 ps
+   * - ``mgmt_clk``
+     - FF
+     - 134 to 157 ps
+     - 145.4 ps
+
+The slowest ``vrd_*`` output of the next stepping's SS view (``vrd_data[15]``, rising) leaves 670.7 ps after the ``clk`` pin into 4 fF, 265.3 ps after the mean arrival: the ECO put a buffer halfway along that port's 120 um wire, for its transition.
 
 What the timing views leave out
 -------------------------------
