@@ -106,7 +106,7 @@ misses base
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_base.txt
 
 # Faster drivers for slow nets
-# The driver of a net with a pin or port over 95 ps takes the SLVT cell of its own size, which
+# The driver of a net with a pin or port over 90 ps takes the SLVT cell of its own size, which
 # keeps the footprint and adds no cell. The SLVT share stays far under its cap. A register
 # instead takes the next drive strength of its own flavour, because an SLVT register's faster
 # clock-to-output costs hold.
@@ -165,12 +165,13 @@ proc added {label} {
 }
 set db [ord::get_db]
 added start
-puts $record "drivers sped up: [speed_up 95]"
+puts $record "drivers sped up: [speed_up 90]"
 
 # Repair
 # Margins beyond the next stepping's limits, for the whole route that follows:
-# - transition 5% (95 ps), as for the drivers above: every buffer counts against the 3% of
-#   added cells, and the reroute keeps the guides.
+# - transition 10% (90 ps), as for the drivers above. The first ECO run repaired to 95 ps, and
+#   its route left ten nets of drivers that the round had not added with 66 pins over 100 ps at
+#   SS (100.3 to 120.6 ps; 33 of the pins on place27861, a BUFx10 of the scan enable tree).
 # - setup 10 ps, for the reroute.
 # - hold 8 ps: the second route of the closing round took the worst hold at FF from the 15 ps
 #   that its repair left to 7.0 ps, so a route of the same guides can move hold by 8 ps. On the
@@ -179,7 +180,7 @@ puts $record "drivers sped up: [speed_up 95]"
 # The delay cells are freed for the hold repair only. Each covers about twice the hold of the
 # smallest buffer, and the ECO's allowance counts cells, not area.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 added "transition repair"
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 added "setup repair"
@@ -215,9 +216,9 @@ added "hold repair"
 # Second pass
 # Hold buffers load their nets and drive slowly themselves, so transition is repaired once more,
 # and hold again behind it.
-puts $record "drivers sped up: [speed_up 95]"
+puts $record "drivers sped up: [speed_up 90]"
 set_dont_use [get_lib_cells */HB*]
-repair_design -slew_margin 5 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 added "transition repair"
 
 # Long port wires
@@ -243,6 +244,52 @@ foreach bterm [$block getBTerms] {
         -location [list $x $y] -buffer_name port_buffer
 }
 added "port buffers"
+
+# Long wires of new buffers
+# The round times every net that it makes without wires (EST-0027), so a buffer that it adds can
+# be left driving a long wire that it never saw. On the first ECO run twelve such buffers
+# (BUFx2 to BUFx4f, wire52961 to wire53081 among them, most on the scan enable tree) drove 52 to
+# 91 um of net, and after the route 77 of the 143 pins over 100 ps at SS were their loads (101.9
+# to 156.9 ps). Every net that a new buffer drives over more than 45 um (half-perimeter of its
+# pins, under the 52 um of the shortest of those) gets a BUFx4 repeater halfway from the driver
+# to the centre of its loads, which leaves each half under about 45 um.
+set long {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_cells [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= 45 * $micron} continue
+        set sx 0.0
+        set sy 0.0
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [[$load getInst] getLocation] lx ly
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+            incr loads
+        }
+        foreach bterm [$net getBTerms] {
+            set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2}]
+            set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2}]
+            incr loads
+        }
+        if {!$loads} continue
+        lassign [$inst getLocation] x y
+        lappend long [list [$net getName] [expr {($x + $sx / $loads) / 2}] [expr {($y + $sy / $loads) / 2}]]
+    }
+}
+foreach item $long {
+    lassign $item name x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net $name] \
+        -location [list $x $y] -buffer_name wire_repeater
+}
+puts $record "long wires of new buffers: [llength $long] ([join [lmap item $long { lindex $item 0 }] {, }])"
+added "repeaters"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
