@@ -216,3 +216,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations after seven iterations; sign-off routing, DRC and traced LVS pass
      - 17,516 (175 cells added, 62 moved)
      - 2026-12-26-eco
+   * - 2026-12-27
+     - next stepping ECO, second run: repair to 90 ps, repeaters on the new buffers' long wires, whole route, SLVT swap, sign-off
+     - sign-off (SIGNOFF FAIL: slack; electrical open)
+     - -24.1 / +289.2
+     - -24.1
+     - +5.5 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations; sign-off routing, DRC and traced LVS pass
+     - 17,550 (457 cells added, 97 moved)
+     - 2026-12-27-eco-second
