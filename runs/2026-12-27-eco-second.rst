@@ -161,7 +161,7 @@ Electrical counts as open because ``signoff/pending`` listed it (with the first 
 
 The worst setup and hold path of each clock, mode and corner are in ``runs/paths/eco-second.txt`` (``flow/worst_paths.py``).
 
-The own checks on this layout (``flow/own_checks.sh eco``, beside the sign-off run, 13 min 53 s) passed: clock transition worst 63.9 ps at SS over 33,549 clock pins; port register skew 24.5 ps at SS and 21.7 ps at FF on ``clk`` (8.1 and 8.9 ps on ``mgmt_clk``); SRAM clock offset at least 49.3 ps at FF and 71.2 ps at SS; SLVT 2,382 of 106,512 cells (2.2%); hold buffers 20,798 at 8.6% of the cell area; the scan flush through all 18 chains (21,966 flops, 241 s) and the four-state reset run. The hand-off views of this database (``make eco-check-handoff``) were not made again.
+The own checks on this layout (``flow/own_checks.sh eco``, beside the sign-off run, 13 min 53 s) passed: clock transition worst 63.9 ps at SS over 33,549 clock pins; port register skew 24.5 ps at SS and 21.7 ps at FF on ``clk`` (8.1 and 8.9 ps on ``mgmt_clk``); SRAM clock offset at least 49.3 ps at FF and 71.2 ps at SS; SLVT 2,382 of 106,512 cells (2.2%); hold buffers 20,798 at 8.6% of the cell area; the scan flush through all 18 chains (21,966 flops, 241 s) and the four-state reset run. The hand-off views of this database (``make eco-check-handoff``, run after the sign-off) took 5 min 29 s and passed every check against the layout, the committed pin order included.
 
 What this run leaves, and why
 -----------------------------
