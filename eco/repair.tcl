@@ -106,7 +106,7 @@ misses base
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_base.txt
 
 # Faster drivers for slow nets
-# The driver of a net with a pin or port over 90 ps takes the SLVT cell of its own size, which
+# The driver of a net with a pin or port over 80 ps takes the SLVT cell of its own size, which
 # keeps the footprint and adds no cell. The SLVT share stays far under its cap. A register
 # instead takes the next drive strength of its own flavour, because an SLVT register's faster
 # clock-to-output costs hold.
@@ -165,13 +165,120 @@ proc added {label} {
 }
 set db [ord::get_db]
 added start
-puts $record "drivers sped up: [speed_up 90]"
+puts $record "drivers sped up: [speed_up 80]"
+
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+
+# Loads of a net with their places: the pin's name, or a port's, and its x and y.
+proc net_loads {net} {
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend loads [list [[$load getInst] getName]/[[$load getMTerm] getName] $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        lappend loads [list [$bterm getName] [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    }
+    return $loads
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+# Setup slack through a pin on the round's view; a pin that no setup check reaches has none.
+proc setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} {
+        return $slack
+    }
+    if {$slack eq ""} {
+        return 1e30
+    }
+    error "setup slack through [get_full_name $pin] unread: '$slack'"
+}
+# A buffer at the centre of the farther half of a net's cell loads (ports stay with the driver).
+proc split_far {name cell buffer_name} {
+    global block core micron
+    set net [$block findNet $name]
+    lassign [[net_driver $net] getLocation] dx dy
+    set cells {}
+    foreach load [net_loads $net] {
+        lassign $load pin x y
+        if {[string first / $pin] < 0} continue
+        lappend cells [list $pin $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set cells [lsort -integer -index 3 $cells]
+    set far [lrange $cells [expr {[llength $cells] / 2}] end]
+    set sx 0.0
+    set sy 0.0
+    foreach load $far {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set x [expr {min(max($sx / [llength $far], [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max($sy / [llength $far], [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell $cell -net [sta::find_net $name] \
+        -load_pins [lmap load $far { sta::find_pin [lindex $load 0] }] -location [list $x $y] -buffer_name $buffer_name
+}
+# Wide nets
+# On the second ECO run 34 of the 71 pins over 100 ps at SS were loads of one net, net28177, a
+# BUFx10 driving 46 scan enables in a 9 by 8 um box. On the base's wires its loads read 85.6 ps at
+# SS; after the reroute 124.4 ps, with the wire's capacitance 12% and its resistance 1% higher than
+# before: the new route put nearly all of the 50 fF behind 650 ohms (the driver's pi model), and no
+# driver repairs that (a BUFx16f in its place still gave 111.0 ps, the base's BUFx10 in LVT 131.6
+# ps). How much a net of that load reads depends on its route's shape, which the reroute does not
+# keep. Every net with more than 32 loads whose worst load reads over 70 ps at SS on the base's
+# wires, and whose driver has at least 40 ps of setup slack, gives its farther half of loads to a
+# BUFx6f at their centre. The record names them.
+set wide {}
+set tight {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] <= 33} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set worst 0
+    foreach load [net_loads $net] {
+        set slew [get_property [sta::find_pin [lindex $load 0]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst <= 70} continue
+    set out ""
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+            set out [sta::find_pin [$driver getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[setup_slack $out] < 40} {
+        lappend tight [$net getName]
+        continue
+    }
+    lappend wide [$net getName]
+}
+foreach name $wide {
+    split_far $name BUFx6f_ASAP7_75t_SL wide_split
+}
+puts $record "wide nets split: [llength $wide] ([join $wide {, }])"
+puts $record "wide nets left whole, under 40 ps of setup slack: [llength $tight] ([join $tight {, }])"
+added "wide net splits"
 
 # Repair
 # Margins beyond the next stepping's limits, for the whole route that follows:
-# - transition 10% (90 ps), as for the drivers above. The first ECO run repaired to 95 ps, and
+# - transition 20% (80 ps), as for the drivers above. The first ECO run repaired to 95 ps, and
 #   its route left ten nets of drivers that the round had not added with 66 pins over 100 ps at
-#   SS (100.3 to 120.6 ps; 33 of the pins on place27861, a BUFx10 of the scan enable tree).
+#   SS (100.3 to 120.6 ps; 33 of the pins on place27861, a BUFx10 of the scan enable tree). The
+#   second repaired to 90 ps, and its route took eight such nets, besides the wide net above, to
+#   100.1 to 104.1 ps at SS: six that the round had repaired under 90 ps, and two register
+#   outputs (_019840_ and _000158_) that read 83.1 and 86.4 ps on the base's wires, which the
+#   route raised by 25% and 20%. 80 ps with 25% added is 100 ps.
 # - setup 10 ps, for the reroute.
 # - hold 8 ps: the second route of the closing round took the worst hold at FF from the 15 ps
 #   that its repair left to 7.0 ps, so a route of the same guides can move hold by 8 ps. On the
@@ -180,7 +287,7 @@ puts $record "drivers sped up: [speed_up 90]"
 # The delay cells are freed for the hold repair only. Each covers about twice the hold of the
 # smallest buffer, and the ECO's allowance counts cells, not area.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 added "transition repair"
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
 added "setup repair"
@@ -191,7 +298,6 @@ added "setup repair"
 # legalization finds it a site there. On the base, moving tap_valid's buffer from 31 um to 4 um
 # off its pin gained 8.8 ps by placement estimate. The moved nets keep their old parasitics
 # until the route.
-set core [$block getCoreArea]
 set pulled {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
     set bterm [$block findBTerm [get_full_name [get_property $path startpoint]]]
@@ -216,15 +322,14 @@ added "hold repair"
 # Second pass
 # Hold buffers load their nets and drive slowly themselves, so transition is repaired once more,
 # and hold again behind it.
-puts $record "drivers sped up: [speed_up 90]"
+puts $record "drivers sped up: [speed_up 80]"
 set_dont_use [get_lib_cells */HB*]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 added "transition repair"
 
 # Long port wires
 # The transition repair leaves an output port whose wire alone is too slow (vrd_data[15] runs
 # 120 um from its buffer to the pin). Such a port gets a buffer halfway along its wire.
-set micron [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set slew [get_property [sta::find_pin [$bterm getName]] slew_max]
@@ -251,45 +356,68 @@ added "port buffers"
 # (BUFx2 to BUFx4f, wire52961 to wire53081 among them, most on the scan enable tree) drove 52 to
 # 91 um of net, and after the route 77 of the 143 pins over 100 ps at SS were their loads (101.9
 # to 156.9 ps). Every net that a new buffer drives over more than 45 um (half-perimeter of its
-# pins, under the 52 um of the shortest of those) gets a BUFx4 repeater halfway from the driver
-# to the centre of its loads, which leaves each half under about 45 um.
+# pins, under the 52 um of the shortest of those) is treated by what the second ECO run showed:
+# - A BUFx4 repeater halfway from the driver to the centre of its loads leaves each half under
+#   about 45 um, and on the second run it cleared those nets but two.
+# - A net of more than eight loads gives only its farther half of loads to the repeater, placed at
+#   their centre. On the second run the one repeater halfway along net52974 drove all 22 of its
+#   clock gate test enables over 62 um, and 12 of them read 100.6 to 115.6 ps at SS.
+# - A new buffer whose output has under 30 ps of setup slack on the round's view takes no repeater
+#   but the strongest buffer, BUFx12f in SLVT, in its place. On the second run the repeater
+#   wire_repeater53384, on a path that the round read at +3.9 ps with the repeater's cell in it,
+#   took that path to -24.1 ps at SS after the route (its cell 40 ps, the unseen wires of the new
+#   nets the rest).
 set long {}
+set strengthened {}
+set strong [$db findMaster BUFx12f_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
     if {[dict exists $base_cells [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
         set box [$net getTermBBox]
         if {[$box dx] + [$box dy] <= 45 * $micron} continue
-        set sx 0.0
-        set sy 0.0
-        set loads 0
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            lassign [[$load getInst] getLocation] lx ly
-            set sx [expr {$sx + $lx}]
-            set sy [expr {$sy + $ly}]
-            incr loads
+        if {[setup_slack [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]] < 30} {
+            if {[[$inst getMaster] getWidth] < [$strong getWidth]} {
+                $inst swapMaster $strong
+            }
+            lappend strengthened [$net getName]
+            continue
         }
-        foreach bterm [$net getBTerms] {
-            set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-            set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2}]
-            set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2}]
-            incr loads
-        }
-        if {!$loads} continue
-        lassign [$inst getLocation] x y
-        lappend long [list [$net getName] [expr {($x + $sx / $loads) / 2}] [expr {($y + $sy / $loads) / 2}]]
+        lappend long [$net getName]
     }
 }
-foreach item $long {
-    lassign $item name x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($micron)}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($micron)}]
+
+set split 0
+foreach name $long {
+    set net [$block findNet $name]
+    set loads [net_loads $net]
+    if {[llength $loads] > 8} {
+        split_far $name BUFx4_ASAP7_75t_SL wire_repeater
+        incr split
+        continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+    }
+    lassign [[net_driver $net] getLocation] x y
+    set x [expr {min(max(($x + $sx / [llength $loads]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max(($y + $sy / [llength $loads]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net $name] \
         -location [list $x $y] -buffer_name wire_repeater
 }
-puts $record "long wires of new buffers: [llength $long] ([join [lmap item $long { lindex $item 0 }] {, }])"
+puts $record "long wires of new buffers: [llength $long] with a repeater, $split of them on their farther half ([join $long {, }])"
+puts $record "long wires of new buffers under 30 ps of setup slack, driven by BUFx12f instead: [llength $strengthened] ([join $strengthened {, }])"
 added "repeaters"
+
+# Setup once more
+# The repeaters and the stronger buffers change the delays of the paths through them, so setup is
+# repaired again at the round's margin before the last hold repair.
+set_dont_use [get_lib_cells */HB*]
+repair_timing -setup -setup_margin 10 -skip_gate_cloning
+added "setup repair"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
