@@ -184,10 +184,10 @@ eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 	eco-check-scan eco-check-reset eco-handoff eco-check-handoff
 
 eco-repair: $(ECO_AFTER)
-	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
+	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/open_nets.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
 
 eco-route: eco-repair
-	$(call eco_stage,route,$(ECO_BUILD)/eco.odb eco/route.tcl $(SETUP),$(ECO_ENV) $(OPENROAD) eco/route.tcl,$(ECO_BUILD)/route.odb)
+	$(call eco_stage,route,$(ECO_BUILD)/eco.odb eco/route.tcl eco/open_nets.tcl $(SETUP),$(ECO_ENV) $(OPENROAD) eco/route.tcl,$(ECO_BUILD)/route.odb)
 
 # Threshold-voltage swap on the route: setup under 5 ps and transition over 97 ps, with SLVT twins
 # that share outline and pins, so the wiring stays.

@@ -227,6 +227,13 @@ proc split_far {name cell buffer_name} {
     insert_buffer -buffer_cell $cell -net [sta::find_net $name] \
         -load_pins [lmap load $far { sta::find_pin [lindex $load 0] }] -location [list $x $y] -buffer_name $buffer_name
 }
+# Incremental global route
+# It starts before the round's first change to the netlist, so that its end routes every net that
+# the round makes or changes. On the third ECO run it started after the wide nets were split, and
+# 21 of the nets that the splits made, which nothing changed later, got no route guide and were
+# left without a wire by the detailed router.
+global_route -start_incremental
+
 # Wide nets
 # On the second ECO run 34 of the 71 pins over 100 ps at SS were loads of one net, net28177, a
 # BUFx10 driving 46 scan enables in a 9 by 8 um box. On the base's wires its loads read 85.6 ps at
@@ -276,9 +283,9 @@ added "wide net splits"
 #   its route left ten nets of drivers that the round had not added with 66 pins over 100 ps at
 #   SS (100.3 to 120.6 ps; 33 of the pins on place27861, a BUFx10 of the scan enable tree). The
 #   second repaired to 90 ps, and its route took eight such nets, besides the wide net above, to
-#   100.1 to 104.1 ps at SS: six that the round had repaired under 90 ps, and two register
-#   outputs (_019840_ and _000158_) that read 83.1 and 86.4 ps on the base's wires, which the
-#   route raised by 25% and 20%. 80 ps with 25% added is 100 ps.
+#   100.1 to 104.1 ps at SS: six whose drivers the round had swapped to SLVT for reading 93.2 to
+#   106.3 ps on the base's wires, and two register outputs (_019840_ and _000158_) that read 83.1
+#   and 86.4 ps there, which the route raised by 25% and 20%. 80 ps with 25% added is 100 ps.
 # - setup 10 ps, for the reroute.
 # - hold 8 ps: the second route of the closing round took the worst hold at FF from the 15 ps
 #   that its repair left to 7.0 ps, so a route of the same guides can move hold by 8 ps. On the
@@ -286,7 +293,6 @@ added "wide net splits"
 #   repaired to only 10 ps beyond 5 ps of uncertainty, 7 ps had taken 4,545 buffers.)
 # The delay cells are freed for the hold repair only. Each covers about twice the hold of the
 # smallest buffer, and the ECO's allowance counts cells, not area.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 added "transition repair"
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
@@ -467,6 +473,9 @@ foreach {what count} [list added $added removed $removed resized $resized moved 
 }
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# Every net that the route needs has a guide, or the round stops (eco/open_nets.tcl).
+source eco/open_nets.tcl
+stop_on_open_nets $block guide
 misses repaired
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/eco_setup_ss.txt

@@ -17,3 +17,8 @@ detailed_route \
     -drc_report_iter_step 1 \
     -verbose 1
 save_stage route
+
+# A net that the router left without a wire fails the stage (eco/open_nets.tcl); the database is
+# saved first, to be read.
+source eco/open_nets.tcl
+stop_on_open_nets [ord::get_db_block] wire

@@ -226,3 +226,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations after seven iterations; sign-off routing, DRC and traced LVS pass
      - 17,550 (457 cells added, 97 moved)
      - 2026-12-27-eco-second
+   * - 2026-12-27
+     - next stepping ECO, third run: wide nets split, repair to 80 ps, repeaters by their loads' spread, setup repair after them, whole route, SLVT swap, sign-off
+     - sign-off (SIGNOFF FAIL: routing, lvs, parasitics, slack; electrical open)
+     - -17.8 / +288.6
+     - -60.3
+     - +4.4 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations, but 21 nets without a guide left without a wire (open in sign-off routing and traced LVS); DRC passes
+     - 17,735 (2,043 cells added, 281 moved)
+     - 2026-12-27-eco-third
