@@ -203,6 +203,44 @@ proc setup_slack {pin} {
     }
     error "setup slack through [get_full_name $pin] unread: '$slack'"
 }
+# Wires of the nets that the round changes
+# The base's extracted wires hold only for the nets that the round leaves as they are. Without
+# more, the round times a net that it makes, or that gains a new cell, without any wire
+# (EST-0027), and the route then adds it: on the third ECO run four capture write-data paths that
+# the round read at +14.9 ps or better read -17.8 to -13.7 ps at SS after the route, through four
+# of its buffers. Each such net therefore gets the placement estimate of its wire (a Steiner tree
+# on the platform's layer RC) after every step that changes nets, and every delay is found again,
+# since the estimate alone does not tell the timer. Read on the third run's routed layout with
+# this estimate on its 3,295 changed nets and the extraction on the rest, those four paths read
+# -2.9 to +3.9 ps: the estimate finds about half of what the route took from them (12.5 to
+# 17.8 ps were left). A lumped capacitance from the nets' half-perimeter, fitted on the same
+# route's nets, found none of it (+16.3 to +23.2 ps), because it leaves out the wires' resistance.
+proc estimate_new_wires {} {
+    global block base_cells
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "" || $sta_net eq "NULL"} {
+            error "net $name of the round not found for its wire estimate"
+        }
+        est::estimate_parasitic_net $sta_net
+    }
+    sta::delays_invalid
+    return [dict size $nets]
+}
+proc estimated {label} {
+    global record
+    puts $record "wires estimated after $label: [estimate_new_wires] nets"
+}
+
 # A buffer at the centre of the farther half of a net's cell loads (ports stay with the driver).
 proc split_far {name cell buffer_name} {
     global block core micron
@@ -286,7 +324,8 @@ added "wide net splits"
 #   100.1 to 104.1 ps at SS: six whose drivers the round had swapped to SLVT for reading 93.2 to
 #   106.3 ps on the base's wires, and two register outputs (_019840_ and _000158_) that read 83.1
 #   and 86.4 ps there, which the route raised by 25% and 20%. 80 ps with 25% added is 100 ps.
-# - setup 10 ps, for the reroute.
+# - setup 25 ps: the wire estimate of the changed nets (see "Wires of the nets that the round
+#   changes") left 12.5 to 17.8 ps to the route on the third run's worst paths.
 # - hold 8 ps: the second route of the closing round took the worst hold at FF from the 15 ps
 #   that its repair left to 7.0 ps, so a route of the same guides can move hold by 8 ps. On the
 #   closing-round base, 8 ps took 35 hold cells and 3 ps took 5. (On the closure pass's base,
@@ -295,8 +334,10 @@ added "wide net splits"
 # smallest buffer, and the ECO's allowance counts cells, not area.
 repair_design -slew_margin 20 -cap_margin 10
 added "transition repair"
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
+estimated "transition repair"
+repair_timing -setup -setup_margin 25 -skip_gate_cloning
 added "setup repair"
+estimated "setup repair"
 
 # Port buffers of failing setup paths
 # A port buffer placed away from its pin leaves the pin's wire to the weak outside driver. Where a
@@ -324,6 +365,7 @@ puts $record "port buffers moved to their pins: [llength $pulled] ([join $pulled
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
+estimated "hold repair"
 
 # Second pass
 # Hold buffers load their nets and drive slowly themselves, so transition is repaired once more,
@@ -332,6 +374,7 @@ puts $record "drivers sped up: [speed_up 80]"
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 20 -cap_margin 10
 added "transition repair"
+estimated "transition repair"
 
 # Long port wires
 # The transition repair leaves an output port whose wire alone is too slow (vrd_data[15] runs
@@ -357,8 +400,9 @@ foreach bterm [$block getBTerms] {
 added "port buffers"
 
 # Long wires of new buffers
-# The round times every net that it makes without wires (EST-0027), so a buffer that it adds can
-# be left driving a long wire that it never saw. On the first ECO run twelve such buffers
+# The transition repair times the nets that it makes without wires (EST-0027) until the estimate
+# after it, so a buffer that it adds can be left driving a long wire that it never saw. On the
+# first ECO run, whose round estimated no wire at all, twelve such buffers
 # (BUFx2 to BUFx4f, wire52961 to wire53081 among them, most on the scan enable tree) drove 52 to
 # 91 um of net, and after the route 77 of the 143 pins over 100 ps at SS were their loads (101.9
 # to 156.9 ps). Every net that a new buffer drives over more than 45 um (half-perimeter of its
@@ -417,35 +461,58 @@ foreach name $long {
 puts $record "long wires of new buffers: [llength $long] with a repeater, $split of them on their farther half ([join $long {, }])"
 puts $record "long wires of new buffers under 30 ps of setup slack, driven by BUFx12f instead: [llength $strengthened] ([join $strengthened {, }])"
 added "repeaters"
+estimated "repeaters"
 
 # Setup once more
 # The repeaters and the stronger buffers change the delays of the paths through them, so setup is
 # repaired again at the round's margin before the last hold repair.
 set_dont_use [get_lib_cells */HB*]
-repair_timing -setup -setup_margin 10 -skip_gate_cloning
+repair_timing -setup -setup_margin 25 -skip_gate_cloning
 added "setup repair"
+estimated "setup repair"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
+estimated "hold repair"
 
 # Legalization
 # Only new cells and cells that changed width move: every other cell is locked for the placer
 # and released again after it.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base_cells $name] || $name in $pulled} continue
-    set before [$db findMaster [lindex [dict get $base_cells $name] 0]]
-    if {[$before getWidth] == [[$inst getMaster] getWidth]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {} {
+    global block base_cells pulled db
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $base_cells $name] || $name in $pulled} continue
+        set before [$db findMaster [lindex [dict get $base_cells $name] 0]]
+        if {[$before getWidth] == [[$inst getMaster] getWidth]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize
+estimated "legalization"
+
+# Setup and hold on the legal places
+# Legalization moves the new cells off the places that the repair gave them, and their wires
+# with them. On a trial of this round the capture write-data paths of banks 0 and 2 read 21.9 to
+# 48.4 ps at SS after it, under the 25 ps margin, so setup and hold are repaired once more and
+# the cells that this changes are legalized again.
+set_dont_use [get_lib_cells */HB*]
+repair_timing -setup -setup_margin 25 -skip_gate_cloning
+added "setup repair"
+unset_dont_use [get_lib_cells */HB*]
+estimated "setup repair"
+repair_timing -hold -hold_margin 8 -setup_margin 5
+added "hold repair"
+legalize
+estimated "legalization"
 
 # Change against the base
 set added 0
@@ -477,6 +544,9 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 source eco/open_nets.tcl
 stop_on_open_nets $block guide
 misses repaired
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts $record "func setup endpoints at SS under 25 ps: [llength [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 25]], under 10 ps: [llength [find_timing_paths -path_delay max -corner ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]"
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_checks -path_delay max -corner ss -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/eco_setup_ss.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_repaired.txt

@@ -236,3 +236,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations after seven iterations, but 21 nets without a guide left without a wire (open in sign-off routing and traced LVS); DRC passes
      - 17,735 (2,043 cells added, 281 moved)
      - 2026-12-27-eco-third
+   * - 2026-12-27
+     - next stepping ECO round alone: the changed nets' wires estimated, setup repaired to 25 ps and again after legalization
+     - repair round (not routed)
+     - +23.6 (worst of both clocks, round's view at SS)
+     - 0
+     - no endpoint misses at 10 ps of uncertainty on the round's view
+     - not reported by the incremental global route; every net has a guide
+     -
+     - not read (2,052 cells added, 283 moved)
+     - 2026-12-27-eco-round-estimate

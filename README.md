@@ -10,7 +10,7 @@ Two revisions are delivered: the base, and the next stepping, an ECO on the rout
 
 **Base: signed off.** A whole `signoff run signoff/fmc.toml --record` on the closing-round layout ended SIGNOFF PASS (28 classes passed, none failed). The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route") took the closure pass's clean route through the closing round, a second detailed route and a threshold-voltage swap, with the flow of commit 51574e6. The stages up to the first detailed route are the closure pass's (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round"), whose inputs hash equal to this commit's files. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +14.5 ps at SS, hold +7.0 ps at FF), electrical (no pin over 150 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest, in 3,042 s. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/closing-round.txt`. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
-**Next stepping: not signed off; setup, transition and routing open.** Three ECO runs took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and through a whole `signoff run signoff/fmc_eco.toml --record`. The first (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base", flow of commit f35822f) ended SIGNOFF FAIL on electrical alone: 143 pins over the 100 ps data transition limit at SS, from new buffers that its round had timed without wires (`EST-0027`). The second (run record "Next stepping ECO, second run: a 90 ps repair target and repeaters on the new buffers' long wires", flow of commit 49c71b8) left 71 pins over 100 ps at SS and one setup endpoint at -24.1 ps at SS. The third (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters", flow of commit fe89485) split the 101 nets of more than 32 loads whose worst load read over 70 ps, repaired transition to 80 ps, placed repeaters by their loads' spread and repaired setup after them: 2,043 cells added (1.93%) and 281 moved (0.26%) of the base's 106,072 cells and macros, against 3,182 and 2,121. Its route left 21 of the split nets without a wire, because the round's incremental global route had started after the splits and gave them no guide, and its sign-off ended SIGNOFF FAIL with 24 classes passed, routing, LVS, parasitics (the 21 open nets) and slack failed, and electrical open. On that layout, with those 21 nets (386 loads) timed without wires, 5 pins exceed 100 ps at SS (worst 115.0 ps, a register output of the delay line) and none at TT or FF, and four setup endpoints miss at SS (-17.8 to -13.7 ps, the capture write data of banks 0 and 2, through buffers that the round added and timed without their wires); hold passed at 10 ps of uncertainty in both modes at every corner (+4.4 ps at FF). The committed ECO flow starts the round's incremental global route before the splits, and stops on a net without a route guide (after the round) or without a wire (after the route), with `eco/open_nets.tcl`, which failed on the third run's databases (21 nets) and passed on the base's. Its round ran once on its own (every net has a guide, the same 2,043 added and 281 moved); its route, swap and sign-off have not run. `signoff/pending` lists the transition class with its causes; setup and the open nets are plain failures. The own checks passed on the third run's layout, and its hand-off views passed every check but the SPEF of each corner, which lacks the 21 nets. The worst paths of each run's sign-off are in `runs/paths/eco.txt`, `runs/paths/eco-second.txt` and `runs/paths/eco-third.txt`.
+**Next stepping: not signed off; setup, transition and routing open.** Three ECO runs took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and through a whole `signoff run signoff/fmc_eco.toml --record`. The first (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base", flow of commit f35822f) ended SIGNOFF FAIL on electrical alone: 143 pins over the 100 ps data transition limit at SS, from new buffers that its round had timed without wires (`EST-0027`). The second (run record "Next stepping ECO, second run: a 90 ps repair target and repeaters on the new buffers' long wires", flow of commit 49c71b8) left 71 pins over 100 ps at SS and one setup endpoint at -24.1 ps at SS. The third (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters", flow of commit fe89485) split the 101 nets of more than 32 loads whose worst load read over 70 ps, repaired transition to 80 ps, placed repeaters by their loads' spread and repaired setup after them: 2,043 cells added (1.93%) and 281 moved (0.26%) of the base's 106,072 cells and macros, against 3,182 and 2,121. Its route left 21 of the split nets without a wire, because the round's incremental global route had started after the splits and gave them no guide, and its sign-off ended SIGNOFF FAIL with 24 classes passed, routing, LVS, parasitics (the 21 open nets) and slack failed, and electrical open. On that layout, with those 21 nets (386 loads) timed without wires, 5 pins exceed 100 ps at SS (worst 115.0 ps, a register output of the delay line) and none at TT or FF, and four setup endpoints miss at SS (-17.8 to -13.7 ps, the capture write data of banks 0 and 2, through buffers that the round added and timed without their wires); hold passed at 10 ps of uncertainty in both modes at every corner (+4.4 ps at FF). Since commit df2a377 the ECO flow starts the round's incremental global route before the splits, and stops on a net without a route guide (after the round) or without a wire (after the route), with `eco/open_nets.tcl`, which failed on the third run's databases (21 nets) and passed on the base's. The committed round also gives every net that it changes the placement estimate of its wire, repairs setup to a 25 ps margin, and repairs setup and hold once more after legalization (run record "Next stepping ECO round: the changed nets' wires estimated, a 25 ps setup margin and a setup pass after legalization"): the third run's round had timed those nets without any wire, and on the third run's routed layout the four missed paths read -2.9 to +3.9 ps with that estimate, against -17.8 to -13.7 ps extracted. The committed round ran once on its own (2,052 cells added, 283 moved, setup +23.6 ps at SS on its view, every net with a guide); its route, swap and sign-off have not run. `signoff/pending` lists the transition class with its causes; setup and the open nets are plain failures. The own checks passed on the third run's layout, and its hand-off views passed every check but the SPEF of each corner, which lacks the 21 nets. The worst paths of each run's sign-off are in `runs/paths/eco.txt`, `runs/paths/eco-second.txt` and `runs/paths/eco-third.txt`.
 
 **Release 1.0 is not made.** It needs both revisions signed off by one `make signoff` from a clean checkout. The next stepping is not signed off, and that single run now takes about 12 h 40 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the committed stages, each rebuilt only where its inputs' content changed; the next stepping's come from the third ECO run, whose round (commit fe89485) started its incremental global route after the wide-net splits, where the committed round starts it before them.
 
@@ -50,7 +50,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes at four threads (11 min 50 s on the clone of commit 6b0d4c2).
 
-`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 12 h 40 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; on the third ECO run, 10 minutes for the repair round, 3 h 59 min for its route (peak 33.8 GB), 5 minutes for its swap, 6 minutes of fill and GDS, 67 minutes of sign-off and 17 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
+`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 12 h 40 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; on the third ECO run, 10 minutes for the repair round (the committed round, which estimates its nets' wires, took 18 minutes on three threads on its own), 3 h 59 min for its route (peak 33.8 GB), 5 minutes for its swap, 6 minutes of fill and GDS, 67 minutes of sign-off and 17 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
 
 `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacks the 21 nets that the route left without a wire, and passed every other view. The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
@@ -67,4 +67,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification, the integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and the worst paths of the signed-off runs (`runs/paths/`, written by `flow/worst_paths.py`) |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap of cells on setup paths under 10 ps to their SLVT twins, which share outline and pins, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires: wide nets split, transition, setup and hold repair, repeaters on the long wires of its new buffers, legalization of new and resized cells only, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count.
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap of cells on setup paths under 10 ps to their SLVT twins, which share outline and pins, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the long wires of its new buffers, legalization of new and resized cells only, setup and hold once more and a second legalization, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count.
