@@ -1,5 +1,5 @@
 Next stepping ECO round: the changed nets' wires estimated, a 25 ps setup margin and a setup pass after legalization
-===================================================================================================================
+====================================================================================================================
 
 The third ECO run (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters") missed setup at SS on four capture write-data endpoints (-17.8 to -13.7 ps) that its round had read at +14.9 ps or better. This record reads the cause on that run's routed database and changes the repair round (``eco/repair.tcl``). The changed round has run on its own only: no route, swap or sign-off of it has run, so nothing below says what its route will give.
 

@@ -237,6 +237,16 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 17,735 (2,043 cells added, 281 moved)
      - 2026-12-27-eco-third
    * - 2026-12-27
+     - next stepping ECO, fourth run: the round's incremental global route before the wide-net splits, open-net stops, whole route, SLVT swap, sign-off
+     - sign-off (SIGNOFF FAIL: slack; electrical open)
+     - -16.2 / +294.6
+     - -55.6
+     - +3.2 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations and a wire on every net; sign-off routing, DRC and traced LVS pass
+     - 17,735 (2,043 cells added, 281 moved)
+     - 2026-12-27-eco-fourth
+   * - 2026-12-27
      - next stepping ECO round alone: the changed nets' wires estimated, setup repaired to 25 ps and again after legalization
      - repair round (not routed)
      - +23.6 (worst of both clocks, round's view at SS)
