@@ -109,6 +109,8 @@ The committed round
    func setup endpoints at SS under 25 ps: 1, under 10 ps: 0
    every signal net of two or more pins has a route guide
 
+After the fourth ECO run's sign-off, ``make eco-repair`` ran the same round from a frozen copy of the files of commit 7c5256f on six threads, in 11 min 56 s, with the same figures (2,052 added, 283 moved, +23.6 ps at SS, every net with a guide); its database is the ECO build folder's round, with a stamp that hashes equal to those files.
+
 Each step estimated the wires of 3,082 to 3,290 nets. The setup repairs added no cell; they resized. Against the round of the third run (2,043 added, 281 moved, 3,414 resized, +14.9 ps on a view without the changed nets' wires), this round adds 9 cells more, moves 2 more and resizes 24 more, and reads +23.6 ps with those wires estimated. The worst path on its view is the base's ``tap_valid`` to ``u_tap.beat_count[6]``.
 
 Not run or open
@@ -116,4 +118,4 @@ Not run or open
 
 - No route, swap or sign-off of this round has run. The expectation that the four write-data paths stay positive after the route rests on the third run's reading above (the estimate left 12.5 to 17.8 ps, the margin is 25 ps) and is not a measurement.
 - The estimate covers only nets with a pin on a new cell. A net of the base whose cell was resized or moved keeps the base's extraction in the round's view, and the route reroutes every net, which the third and second runs showed can move untouched nets too (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters").
-- The round takes about 18 minutes on three threads, against about 10 minutes for the third run's on six.
+- The round takes 12 minutes on six threads (18 minutes on three), against about 10 minutes for the third run's on six.

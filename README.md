@@ -50,7 +50,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes at four threads (11 min 50 s on the clone of commit 6b0d4c2).
 
-`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 12 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 18 minutes for the committed repair round (on three threads, on its own), and on the fourth ECO run 3 h 41 min for its route (peak 33.4 GB), 6 minutes for its swap, 7 minutes of fill and GDS, 58 minutes of sign-off and 16 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
+`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 12 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 12 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the fourth ECO run 3 h 41 min for its route (peak 33.4 GB), 6 minutes for its swap, 7 minutes of fill and GDS, 58 minutes of sign-off and 16 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
 
 `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth ECO run's database it passed every check (5 min 59 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
