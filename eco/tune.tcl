@@ -5,10 +5,15 @@
 # - the cells on setup paths under 5 ps at SS, as the base's tune stage does (10 ps there), and
 # - the driver of each net with a pin over 97 ps of transition at any corner (the next
 #   stepping's limit is 100 ps; the route leaves the repair round's estimate behind).
-# Registers, clock gates, clock tree cells and macros keep their masters, so the tree, the scan
-# links and the frozen logic stay as routed, and so does a cell with little hold slack. The swaps are written to a list, and a second
-# session (tune_apply.tcl) applies them to the routed database, because extraction drops the
-# router's patches from the database in memory.
+# Clock gates, clock tree cells and macros keep their masters, so the tree stays as routed, and so
+# does a cell with little hold slack. A register keeps its master unless it drives a slow net or
+# starts a setup path that is still under the margin once every other cell on it has been swapped:
+# its SLVT twin drives harder and has a shorter clock-to-output delay (on the fourth ECO run's
+# routed layout, 14.6 ps at SS at the start of the worst path). The twin has the same function and
+# pins, so the frozen logic, the register's name and its clock pin stay; the hold guard below, read
+# again with the twin in place, keeps its scan link and every path into and out of it safe. The
+# swaps are written to a list, and a second session (tune_apply.tcl) applies them to the routed
+# database, because extraction drops the router's patches from the database in memory.
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
@@ -54,13 +59,17 @@ proc summary {label} {
 }
 summary routed
 
-# The SLVT twin of a cell that may take one, or "" where the cell keeps its master
-proc twin_of {inst} {
+# The SLVT twin of a cell that may take one, or "" where the cell keeps its master. A flip-flop
+# (its clock pin on the tree) may take one only where the caller asks for registers.
+proc twin_of {inst {registers 0}} {
     set master [[$inst getMaster] getName]
     if {[$inst isBlock] || [$inst isDoNotTouch]} { return "" }
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} { return "" }
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master]} { return "" }
+    if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} { return "" }
+    set register [regexp {^(DFF|SDF)} $master]
+    if {$register && !$registers} { return "" }
     foreach iterm [$inst getITerms] {
+        if {$register && [[$iterm getMTerm] getName] eq "CLK"} continue
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
     }
     set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
@@ -73,10 +82,10 @@ proc twin_of {inst} {
 set hold_guard 8
 set kept_for_hold 0
 set swapped [dict create]
-proc swap {inst} {
+proc swap {inst {registers 0}} {
     global swapped hold_guard kept_for_hold
     if {[dict exists $swapped [$inst getName]]} { return 0 }
-    set twin [twin_of $inst]
+    set twin [twin_of $inst $registers]
     if {$twin eq ""} { return 0 }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -88,8 +97,27 @@ proc swap {inst} {
             return 0
         }
     }
-    dict set swapped [$inst getName] [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    dict set swapped [$inst getName] $master
     replace_cell [get_cells [$inst getName]] $twin
+    if {$registers && [regexp {^(DFF|SDF)} $master]} {
+        # A register's twin also has its own setup and hold times at its data and scan inputs, so
+        # every pin but the clock is read again with the twin in place, and the register goes
+        # back to its master where one is under the guard.
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {$name eq "CLK" || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+            set pin [sta::find_pin [$inst getName]/$name]
+            if {$pin eq "" || $pin eq "NULL"} continue
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $hold_guard} {
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+                dict unset swapped [$inst getName]
+                incr kept_for_hold
+                return 0
+            }
+        }
+    }
     return 1
 }
 
@@ -119,7 +147,7 @@ foreach corner {ss tt ff} {
         incr pins
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                incr count [swap [$iterm getInst]]
+                incr count [swap [$iterm getInst] 1]
             }
         }
     }
@@ -127,8 +155,10 @@ foreach corner {ss tt ff} {
 }
 set_max_transition 100 [current_design]
 
-# Setup: every swappable cell on a path under the margin at SS, pass by pass
+# Setup: every swappable cell on a path under the margin at SS, pass by pass, then the registers
+# that start the paths left under it
 set margin 5
+set swapped_registers {}
 for {set pass 1} {$pass <= 20} {incr pass} {
     set paths [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $margin]
@@ -146,8 +176,28 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         incr count [swap [sta::sta_to_db_inst $cell]]
     }
     puts $record "setup pass $pass: [llength $paths] endpoints under $margin ps at SS, $count cells swapped to SLVT"
-    if {$count == 0} break
+    if {$count > 0} continue
+    # Every other cell on these paths has its twin or must keep its master: the registers that
+    # start them come next, gathered before any swap as above.
+    set starts {}
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        if {[get_property $start is_port]} continue
+        lappend starts [get_cells -of_objects $start]
+    }
+    set starts [lsort -unique $starts]
+    set registers 0
+    foreach cell $starts {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[swap $inst 1]} {
+            incr registers
+            lappend swapped_registers [$inst getName]
+        }
+    }
+    puts $record "setup pass $pass: [llength $starts] start registers of these paths, $registers swapped to SLVT"
+    if {$registers == 0} break
 }
+puts $record "start registers swapped to SLVT: [llength $swapped_registers] [lsort $swapped_registers]"
 puts $record "cells swapped to SLVT: [dict size $swapped]; kept for hold (under $hold_guard ps at their output): $kept_for_hold"
 summary swapped
 close $record
