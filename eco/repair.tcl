@@ -399,6 +399,69 @@ foreach bterm [$block getBTerms] {
 }
 added "port buffers"
 
+# Slow wires that the repair leaves
+# The transition repair buffers a net by its own estimate of the wire, while a base net keeps the
+# base's extraction in the round's view, so a net whose extracted wire is slower than that estimate
+# can stay over the limit with no buffer added. On every ECO run net29353 (wire29354, a BUFx12f,
+# to its one load place23436 77 um away, 17.1 fF of wire) read 106.3 ps at place23436/A at SS on
+# the base's wires, 101.2 ps on the round's view once its driver had its SLVT twin, and 101.2 to
+# 101.3 ps after each route: on the fifth run the last pin over 100 ps. Its driver's output reads
+# 14 ps, so the wire's resistance makes the slew, and only a repeater shortens it. Every net of a
+# base driver with a cell load over 95 ps on the round's view (at its slowest corner, SS), whose
+# driver has at least 30 ps of setup slack at its output, gets a BUFx4 repeater halfway from the
+# driver to the centre of its loads, or, with more than eight loads, at the centre of the farther
+# half. The nets of new buffers are the next step's.
+proc repeat_halfway {name} {
+    global block core micron
+    set net [$block findNet $name]
+    set loads [net_loads $net]
+    if {[llength $loads] > 8} {
+        split_far $name BUFx4_ASAP7_75t_SL slow_wire_repeater
+        return
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+    }
+    lassign [[net_driver $net] getLocation] x y
+    set x [expr {min(max(($x + $sx / [llength $loads]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max(($y + $sy / [llength $loads]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net $name] \
+        -location [list $x $y] -buffer_name slow_wire_repeater
+}
+set slow_wires {}
+set slow_notes {}
+set slow_kept {}
+foreach inst [slow_drivers 95] {
+    if {![dict exists $base_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set worst 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set slew [get_property [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= 95} continue
+        if {[setup_slack [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]] < 30} {
+            lappend slow_kept "[$net getName] [format %.1f $worst]"
+            continue
+        }
+        lappend slow_wires [$net getName]
+        lappend slow_notes "[$net getName] [format %.1f $worst]"
+    }
+}
+foreach name $slow_wires {
+    repeat_halfway $name
+}
+puts $record "slow wires of base drivers, a cell load over 95 ps at SS: [llength $slow_wires] with a repeater ([join $slow_notes {, }]); under 30 ps of setup slack, left: [llength $slow_kept] ([join $slow_kept {, }])"
+added "slow wire repeaters"
+
 # Long wires of new buffers
 # The transition repair times the nets that it makes without wires (EST-0027) until the estimate
 # after it, so a buffer that it adds can be left driving a long wire that it never saw. On the
