@@ -181,7 +181,7 @@ ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
 eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 
 .PHONY: eco-repair eco-route eco-tune eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
-	eco-check-scan eco-check-reset eco-handoff eco-check-handoff
+	eco-check-scan eco-check-reset eco-handoff eco-check-handoff eco-images
 
 eco-repair: $(ECO_AFTER)
 	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/open_nets.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
@@ -216,6 +216,11 @@ eco-handoff: eco
 
 eco-check-handoff: eco-handoff
 	$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF)
+
+# Picture of the next stepping's final layout, for the README
+eco-images: eco
+	$(ECO_ENV) $(OPENROAD) eco/image.tcl
+	convert $(ECO_BUILD)/final.png -resize 480x -colors 64 doc/images/fmc_eco_routed.png
 
 # The own checks on the next stepping's layout. The clock tree, the clock limit (80 ps) and every
 # budget are the base's, so the clock checks read the base's SDC; the scan chains are the base's.

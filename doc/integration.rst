@@ -330,7 +330,7 @@ Each timing view is written in an OpenROAD session with its corner alone, becaus
 Views of the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-handoff`` writes the same set of views from the next stepping's final database. On the first ECO run's database (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), whose figures this section gives, ``make eco-check-handoff`` passed every check, the committed pin order included: the ECO keeps the outline, the pins and the scan chains. The views took 259 s. On the second run's database it passed every check too; on the third run's it failed on the SPEF of every corner, which lacked the 21 nets that its route left without a wire, and passed every other view; on the fourth run's (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") it passed every check. The delivered SDCs are the next stepping's, with the base's SDC that they source written in, so that they hold every command (5.4 kB and 4.1 kB). The GDS is 193.4 MB, the netlist 14.1 MB and each SPEF 199.2 MB. That revision is not signed off (see the README), so neither are its views.
+``make eco-handoff`` writes the same set of views from the next stepping's final database. On the first ECO run's database (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), whose figures this section gives, ``make eco-check-handoff`` passed every check, the committed pin order included: the ECO keeps the outline, the pins and the scan chains. The views took 259 s. On the second run's database it passed every check too; on the third run's it failed on the SPEF of every corner, which lacked the 21 nets that its route left without a wire, and passed every other view; on the fourth run's (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") and the fifth run's (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap", 4 min 1 s, SPEF of 110,514 nets) it passed every check. The delivered SDCs are the next stepping's, with the base's SDC that they source written in, so that they hold every command (5.4 kB and 4.1 kB). The GDS is 193.4 MB, the netlist 14.1 MB and each SPEF 199.2 MB. That revision is not signed off (see the README), so neither are its views.
 
 .. list-table:: Clock insertion of the next stepping's views (rising edge; mean arrival from the ``make eco-handoff`` log)
    :header-rows: 1

@@ -256,3 +256,33 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      -
      - not read (2,052 cells added, 283 moved)
      - 2026-12-27-eco-round-estimate
+   * - 2026-12-27
+     - swap stage with register twins, on the fourth ECO run's routed layout and extraction (trial): 3 pins over 100 ps at SS left, against 6 with the fourth run's stage
+     - swap on a copy of a routed database (not signed off)
+     - -1.6 (flow's extraction at SS; -16.2 with the fourth run's stage)
+     - not read
+     - +3.2 ps at FF, unchanged
+     -
+     - not run
+     - not read (120 cells swapped, 2 of them registers)
+     - 2026-12-27-eco-fifth
+   * - 2026-12-27
+     - next stepping ECO, fifth run: the round's changed nets with estimated wires and a 25 ps setup margin, whole route, swap with register twins, sign-off
+     - sign-off (SIGNOFF OPEN: electrical, 1 pin)
+     - +6.1 / +286.6
+     - 0
+     - +3.8 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations and a wire on every net; sign-off routing, DRC and traced LVS pass
+     - 17,736 (2,052 cells added, 283 moved)
+     - 2026-12-27-eco-fifth
+   * - 2026-12-27
+     - next stepping ECO round alone: repeaters on the slow wires of base drivers
+     - repair round (not routed)
+     - +23.6 (worst of both clocks, round's view at SS)
+     - 0
+     - no endpoint misses at 10 ps of uncertainty on the round's view
+     - not reported by the incremental global route; every net has a guide
+     - no pin over 100 ps on the round's view
+     - not read (2,054 cells added, 283 moved)
+     - 2026-12-27-eco-fifth
