@@ -3,7 +3,7 @@ FMC integration notes
 
 The chip carries twelve FMC units, one for each group of four ingress ports. Each unit is a hardened block named ``fmc``, 211.410 um wide and 294.300 um tall, with its own tap, verdict, mirror egress, ring and drain ports. This page says what the chip must provide around a unit and what software must do. The ports, packets and registers are defined in the FMC interface specification, and the floorplan, clocking and power grid in the FMC plan.
 
-The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round. The next stepping's views (section Hand-off views) come from the ECO's database, which is not signed off: the first ECO run's sign-off failed only on transition at the next stepping's 100 ps limit, the second's on transition and one setup endpoint, and the third's database has 21 nets that its route left without a wire (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters").
+The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round. The next stepping's views (section Hand-off views) come from the ECO's database. The sixth ECO run's database is signed off (SIGNOFF PASS, run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", setup +3.8 ps at SS, hold +5.2 ps at FF at 10 ps of uncertainty, no pin over 100 ps); the five runs before it were not (the first failed on transition at the next stepping's 100 ps limit, the second on transition and one setup endpoint, the third on 21 nets that its route left without a wire, the fourth on setup and transition, and the fifth stayed open on one pin at 101.2 ps).
 
 Pins
 ----
@@ -330,7 +330,7 @@ Each timing view is written in an OpenROAD session with its corner alone, becaus
 Views of the next stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-handoff`` writes the same set of views from the next stepping's final database. On the first ECO run's database (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), whose figures this section gives, ``make eco-check-handoff`` passed every check, the committed pin order included: the ECO keeps the outline, the pins and the scan chains. The views took 259 s. On the second run's database it passed every check too; on the third run's it failed on the SPEF of every corner, which lacked the 21 nets that its route left without a wire, and passed every other view; on the fourth run's (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") and the fifth run's (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap", 4 min 1 s, SPEF of 110,514 nets) it passed every check. The delivered SDCs are the next stepping's, with the base's SDC that they source written in, so that they hold every command (5.4 kB and 4.1 kB). The GDS is 193.4 MB, the netlist 14.1 MB and each SPEF 199.2 MB. That revision is not signed off (see the README), so neither are its views.
+``make eco-handoff`` writes the same set of views from the next stepping's final database. On the first ECO run's database (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), whose figures this section gives, ``make eco-check-handoff`` passed every check, the committed pin order included: the ECO keeps the outline, the pins and the scan chains. The views took 259 s. On the second run's database it passed every check too; on the third run's it failed on the SPEF of every corner, which lacked the 21 nets that its route left without a wire, and passed every other view; on the fourth run's (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") the fifth run's (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap", 4 min 1 s, SPEF of 110,514 nets) and the sixth run's (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", 4 min 11 s, SPEF of 110,516 nets) it passed every check. The delivered SDCs are the next stepping's, with the base's SDC that they source written in, so that they hold every command (5.4 kB and 4.1 kB). The GDS is 193.4 MB, the netlist 14.1 MB and each SPEF 199.2 MB. That revision is signed off by the sixth ECO run's sign-off (see the README); release 1.0, which would name the views' commit, is not made.
 
 .. list-table:: Clock insertion of the next stepping's views (rising edge; mean arrival from the ``make eco-handoff`` log)
    :header-rows: 1

@@ -158,7 +158,7 @@ Slack passes for the first time on the next stepping: setup +6.1 ps at SS on ``c
      - 137.2 mW
      - 137.2 mW
 
-The worst setup and hold path of each clock, mode and corner are in ``runs/paths/eco-fifth.txt`` (``flow/worst_paths.py``). The picture of this run's final layout is ``doc/images/fmc_eco_routed.png`` (``eco/image.tcl`` on its final database, then ``convert`` as in ``make eco-images``).
+The worst setup and hold path of each clock, mode and corner are in ``runs/paths/eco-fifth.txt`` (``flow/worst_paths.py``). The picture of this run's final layout was committed with this record as ``doc/images/fmc_eco_routed.png`` (``eco/image.tcl`` on its final database, then ``convert`` as in ``make eco-images``), and later replaced by the sixth run's (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers").
 
 What this run leaves, and why
 -----------------------------
@@ -185,5 +185,5 @@ Not run or open
 ---------------
 
 - The next stepping is not signed off: electrical is open on one pin.
-- The round of commit 0764f09 has run on its own only.
+- The round of commit 0764f09 had run on its own only when this record was written; its whole run is run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers".
 - No single ``make signoff`` from a clean checkout has built and judged both revisions: it would take about 11 h 30 min with this run's route in place of the fourth run's (three detailed routes).

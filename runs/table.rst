@@ -286,3 +286,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - no pin over 100 ps on the round's view
      - not read (2,054 cells added, 283 moved)
      - 2026-12-27-eco-fifth
+   * - 2026-12-27
+     - next stepping ECO, sixth run: repeaters on the slow wires of base drivers, whole route, swap, sign-off
+     - sign-off (SIGNOFF PASS, 29 passed)
+     - +3.8 / +291.9
+     - 0
+     - +5.2 ps at FF at 10 ps of uncertainty
+     - 0
+     - 0 router violations after seven iterations and a wire on every net; sign-off routing, DRC and traced LVS pass
+     - 17,736 (2,054 cells added, 283 moved)
+     - 2026-12-27-eco-sixth

@@ -10,35 +10,35 @@ Two revisions are delivered: the base, and the next stepping, an ECO on the rout
 
 **Base: signed off.** A whole `signoff run signoff/fmc.toml --record` on the closing-round layout ended SIGNOFF PASS (28 classes passed, none failed). The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route") took the closure pass's clean route through the closing round, a second detailed route and a threshold-voltage swap, with the flow of commit 51574e6. The stages up to the first detailed route are the closure pass's (run record "Closure pass: bump columns, sparse rail vias, the router to its end and a closing round"), whose inputs hash equal to this commit's files. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +14.5 ps at SS, hold +7.0 ps at FF), electrical (no pin over 150 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest, in 3,042 s. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/closing-round.txt`. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
-**Next stepping: not signed off; one transition pin open.** Five ECO runs took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and through a whole `signoff run signoff/fmc_eco.toml --record`. The fifth (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap", flow of commit 431500f) ended SIGNOFF OPEN with 28 classes passed and electrical open on one pin: `place23436/A` reads 101.2 ps at SS against 100 ps, in both modes, and no pin is over at TT or FF. Slack passed for the first time: setup +6.1 ps at SS on `clk` (`mir_ready` to the mirror output clock gate's enable) and +286.6 ps on `mgmt_clk`, hold at 10 ps of uncertainty +21.9 / +11.8 / +3.8 ps at SS / TT / FF in both modes. Its round (commit d430efd) gave every net that it changes the placement estimate of its wire and repaired setup to 25 ps, which took the four capture write-data endpoints that had missed on the fourth run (-16.2 ps, run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") to +12.8 ps and better. It added 2,052 cells (1.93%) and moved 283 (0.27%) of the base's 106,072 cells and macros, against 3,182 and 2,121, and its route ended with 0 violations after seven iterations in 2 h 32 min with a wire on every net. The pin left is the one load of a base net, 77 um of wire from a driver that is already the strongest SLVT buffer, which every ECO route left at 101.2 to 101.3 ps: the committed round (commit 0764f09) gives such a net a repeater halfway to its loads, and on its own it leaves no pin over 100 ps on its view (2,054 added, 283 moved); its route, swap and sign-off have not run. The four runs before it ended SIGNOFF FAIL: on transition from buffers that their rounds timed without wires (143, 71, 5 and 6 pins at SS), on 21 nets without a wire (third), and on setup at SS (-24.1 ps on the second, -17.8 ps on the third, -16.2 ps on the fourth); their records are in `runs/`. `signoff/pending` lists the transition class with its cause. The own checks and every hand-off view passed on the fifth run's layout. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt`, `eco-second.txt`, `eco-third.txt`, `eco-fourth.txt`, `eco-fifth.txt`), and its layout is pictured in `doc/images/fmc_eco_routed.png`.
+**Next stepping: signed off.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
 
-**Release 1.0 is not made.** It needs both revisions signed off by one `make signoff` from a clean checkout. The next stepping is not signed off, and that single run takes about 11 h 30 min on this machine (three detailed routes, with the fifth ECO run's route), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the committed stages, each rebuilt only where its inputs' content changed; the next stepping's come from the fifth ECO run, whose round (commit d430efd) is the committed one but for the repeaters on slow base wires that commit 0764f09 added after it.
+**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the committed stages, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record).
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
-Figures are from sign-off on extracted wires. The base's come from the closing-round run (flow of commit 51574e6), the next stepping's from the fifth ECO run (flow of commit 431500f), unless a row says otherwise.
+Figures are from sign-off on extracted wires. The base's come from the closing-round run (flow of commit 51574e6), the next stepping's from the sixth ECO run (flow of commit 0764f09), unless a row says otherwise.
 
 | Target (the specification's) | Bar | Base: measured | Next stepping: measured | Run |
 |---|---|---|---|---|
 | verdict latency | at most 11 cycles | 10 cycles | 10 cycles | whole sign-off runs, test=workload |
 | sustained throughput | 1 beat per cycle, 1 lookup per 2 cycles | 1000 beats and 500 lookups per 1000 cycles | the same | same runs |
-| cells | about 49,000 | 65,917 at synthesis, 77,324 placed, 106,055 in the final layout | 108,107 in the final layout | same runs; placed count from the closure pass |
+| cells | about 49,000 | 65,917 at synthesis, 77,324 placed, 106,055 in the final layout | 108,109 in the final layout | same runs; placed count from the closure pass |
 | utilization at the floorplan | 52% | 52.0%, core 207.090 x 289.980 um (frozen) | the same outline (frozen) | `make place` |
-| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | clk +14.5 ps (`tap_valid` to `u_tap.beat_count[6]`); mgmt_clk +290.5 ps | clk +6.1 ps (`mir_ready` to `u_mir.u_out_gate.u_icg/ENA`; -16.2 ps on the fourth ECO run, -17.8 ps on the third, -24.1 ps on the second, +0.5 ps on the first); mgmt_clk +286.6 ps | whole sign-off runs |
-| hold slack, SS, TT and FF | no negative slack at 5 ps (base) and 10 ps (next stepping) of uncertainty | +27.4 ps at SS, +14.5 ps at TT, +7.0 ps at FF, in both modes | +21.9 ps at SS, +11.8 ps at TT, +3.8 ps at FF, in both modes | whole sign-off runs |
-| max transition | 150 ps (base) and 100 ps (next stepping) on data, 80 ps on clocks | data: no pin over, worst 144.2 ps at SS; clock: worst 64.0 ps at SS | **open**: data 1 pin over at SS (`place23436/A`, 101.2 ps), none at TT or FF (6, 0 and 0 on the fourth ECO run; 5, 0 and 0 on the third; 71, 20 and 20 on the second; 143, 53 and 52 on the first); clock: worst 61.4 ps at SS | whole sign-off runs; `flow/check_clock_slew.tcl` |
-| SLVT share | at most 28% of cells | 0.8% (895 of 106,055) | 4.2% (4,569 of 108,107) | `flow/check_cells.tcl` |
-| port register skew | 47 ps of the mean | 25.7 ps at SS, 22.6 ps at FF (clk); 9.1 and 10.1 ps (mgmt_clk) | 26.3 and 23.0 ps (clk); 8.4 and 9.0 ps (mgmt_clk) | `flow/check_clock_offset.tcl` |
-| SRAM clock offset | at least 40 ps at FF | at least 49.0 ps at FF, 71.3 ps at SS | at least 49.2 ps at FF, 72.7 ps at SS | `flow/check_clock_offset.tcl` |
+| setup slack, clk and mgmt_clk, SS with OCV | no negative slack | clk +14.5 ps (`tap_valid` to `u_tap.beat_count[6]`); mgmt_clk +290.5 ps | clk +3.8 ps (`mir_ready` to `u_mir.u_out_gate.u_icg/ENA`; +6.1 ps on the fifth ECO run, -16.2 ps on the fourth, -17.8 ps on the third, -24.1 ps on the second, +0.5 ps on the first); mgmt_clk +291.9 ps | whole sign-off runs |
+| hold slack, SS, TT and FF | no negative slack at 5 ps (base) and 10 ps (next stepping) of uncertainty | +27.4 ps at SS, +14.5 ps at TT, +7.0 ps at FF, in both modes | +19.9 ps at SS, +13.2 ps at TT, +5.2 ps at FF, in both modes | whole sign-off runs |
+| max transition | 150 ps (base) and 100 ps (next stepping) on data, 80 ps on clocks | data: no pin over, worst 144.2 ps at SS; clock: worst 64.0 ps at SS | data: no pin over at any corner (1, 0 and 0 on the fifth ECO run; 6, 0 and 0 on the fourth; 5, 0 and 0 on the third; 71, 20 and 20 on the second; 143, 53 and 52 on the first); clock: worst 62.1 ps at SS | whole sign-off runs; `flow/check_clock_slew.tcl` |
+| SLVT share | at most 28% of cells | 0.8% (895 of 106,055) | 4.2% (4,571 of 108,109) | `flow/check_cells.tcl` |
+| port register skew | 47 ps of the mean | 25.7 ps at SS, 22.6 ps at FF (clk); 9.1 and 10.1 ps (mgmt_clk) | 25.2 and 22.2 ps (clk); 8.0 and 8.5 ps (mgmt_clk) | `flow/check_clock_offset.tcl` |
+| SRAM clock offset | at least 40 ps at FF | at least 49.0 ps at FF, 71.3 ps at SS | at least 49.4 ps at FF, 72.3 ps at SS | `flow/check_clock_offset.tcl` |
 | hold buffers | under 10% of cell area | 8.6% (20,754 buffers) | 8.6% (20,790) | `flow/check_cells.tcl` |
-| ECO size | at most 3% added and 2% moved of the base's 106,072 cells and macros | | 2,052 added (1.93%), 283 moved (0.27%), 0 removed, 3,440 resized with the 6 cells swapped to SLVT twins after the route (fourth ECO run: 2,043, 281, 0, 3,414 and 118 swapped; second: 457, 97, 0, 1,481 and 54; first: 175, 62, 0, 769 and 80) | `eco/repair.tcl`; sign-off goals |
+| ECO size | at most 3% added and 2% moved of the base's 106,072 cells and macros | | 2,054 added (1.94%), 283 moved (0.27%), 0 removed, 3,441 resized with the 6 cells swapped to SLVT twins after the route (fifth ECO run: 2,052, 283, 0, 3,440 with 6 swapped; fourth: 2,043, 281, 0, 3,414 and 118 swapped; second: 457, 97, 0, 1,481 and 54; first: 175, 62, 0, 769 and 80) | `eco/repair.tcl`; sign-off goals |
 | static IR drop | 2.5% per rail | VDD 1.64%, VSS 1.61% | VDD 1.64%, VSS 1.61% | whole sign-off runs |
 | DRC and LVS | clean (no class beyond a stock block's) | DRC: nothing beyond a stock block's; traced LVS: no short or open | DRC nothing beyond a stock block's; traced LVS: no short or open (21 open nets on the third ECO run, none on the others) | same runs |
-| detailed route | no violations | 0 after seven iterations on both routes: 2 h 28 min and 2 h 59 min on twelve threads, peak 33.8 GB | 0 after seven iterations, 2 h 32 min, peak 34.1 GB, and a wire on every net (fourth ECO run: 3 h 40 min, 33.4 GB, with trials and a CI run beside it; third: 3 h 58 min, 33.8 GB, but 21 nets without a guide left unrouted; second: 3 h 11 min, 34.3 GB; first: 2 h 42 min, 33.8 GB) | `make droute`, `make reroute`, `make eco-route` |
+| detailed route | no violations | 0 after seven iterations on both routes: 2 h 28 min and 2 h 59 min on twelve threads, peak 33.8 GB | 0 after seven iterations, 2 h 27 min, peak 33.6 GB, and a wire on every net (fifth ECO run: 2 h 32 min, 34.1 GB; fourth: 3 h 40 min, 33.4 GB, with trials and a CI run beside it; third: 3 h 58 min, 33.8 GB, but 21 nets without a guide left unrouted; second: 3 h 11 min, 34.3 GB; first: 2 h 42 min, 33.8 GB) | `make droute`, `make reroute`, `make eco-route` |
 | testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | same runs |
 | RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | 99.4% lines, 98.7% branches (the same RTL) | same runs |
 
-Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` lists one row, the next stepping's transition (`fmc_eco:electrical`); the base has none. What is still open: the next stepping's transition, one pin at 101.2 ps (so it is not signed off, and release 1.0 is not made); the route, swap and sign-off of the committed ECO round (commit 0764f09), which have not run; a clean build's length (three detailed routes, about 11 h 30 min, so no single `make signoff` from a clean checkout has run); the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open"), which is also why each ECO reroutes the whole design.
+Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` is empty: neither revision has an open item. What is still open: release 1.0, because no single `make signoff` from a clean checkout has built and judged both revisions (three detailed routes, about 11 h 30 min, longer than a working session here); the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open"), which is also why each ECO reroutes the whole design.
 
 ## Tools
 
@@ -50,9 +50,9 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes at four threads (11 min 50 s on the clone of commit 6b0d4c2).
 
-`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the fifth ECO run 2 h 33 min for its route (peak 34.1 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
+`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time.
 
-`make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth and fifth ECO runs' databases it passed every check (5 min 59 s and 4 min 1 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
+`make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth, fifth and sixth ECO runs' databases it passed every check (5 min 59 s, 4 min 1 s and 4 min 11 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
 ## Layout of the repository
 
