@@ -296,3 +296,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations after seven iterations and a wire on every net; sign-off routing, DRC and traced LVS pass
      - 17,736 (2,054 cells added, 283 moved)
      - 2026-12-27-eco-sixth
+   * - 2026-12-28
+     - release run, part one: the base from a clean clone with an empty build folder (flow of 72021d5)
+     - closing round (the second route was running at this landing)
+     - +16.9 / +292.8 (closing round's repaired view on the first route's extracted wires)
+     - not read
+     - +7.3 ps at FF after the closing round's repair
+     - 0 on the global routes
+     - 0 router violations on the first route after seven iterations
+     - not read
+     - 2026-12-28-release
