@@ -48,8 +48,8 @@ Every stage ran on the flow's pinned thread counts (six, and twelve for the deta
 
 So the stages up to the global routes took 37 min 18 s, against the 51 minutes that the README gives from the closure pass.
 
-The stages are not reproducible byte for byte
----------------------------------------------
+The repair stage's result differs from the recorded base's
+----------------------------------------------------------
 
 The repair stage read the same inputs as the recorded base's (its input stamp is equal: the scan stage's database and every script) on the same thread count and OpenROAD version string, and its log first differs at its first ``optimize_mirroring``:
 
@@ -58,7 +58,11 @@ The repair stage read the same inputs as the recorded base's (its input stamp is
    recorded base   [INFO DPL-0020] Mirrored 35828 instances
    this run        [INFO DPL-0020] Mirrored 35825 instances
 
-Every line of the log before it is the same, and the legalized HPWL before it too (844,262.8 um). From there the two layouts part: the global route's repair and the closing round's add different buffers, and the routes differ (962,443 um of wire against 962,615 um on the first route). Six runs of ``detailed_placement`` and ``optimize_mirroring`` alone on this run's scan-chain database, each in a process of its own, three on one thread and three on six, each mirrored the same 30,373 instances, so that probe did not show where the difference arises; the stage's repairs before the mirroring were not part of it. A later OpenROAD has a change titled "dpl: make optimize_mirroring deterministic", which this build may lack; that was not checked. So a rebuild from the same files at the same thread counts gave the same databases up to the scan chains and a different layout from the repair stage on. The release's base is a layout of its own, which its own sign-off judges; it is not the closing-round run's layout, and the README's figures stay those of the recorded runs until the release's sign-off has run.
+Every line of the log before it is the same, and the legalized HPWL before it too (844,262.8 um). From there the two layouts part: the global route's repair and the closing round's add different buffers, and the routes differ (962,443 um of wire against 962,615 um on the first route).
+
+The stage repeats its result on this machine in this session. Two more runs of the stage's own steps (``flow/fmc/repair.tcl`` up to its mirroring, with an instance count, a sum of the locations and a count of mirrored cells printed after each repair, the legalization and the mirroring) on this run's scan-chain database, side by side on one thread each, both mirrored 35,825 instances, as this run did on six, and agreed with each other after every step. Six runs of ``detailed_placement`` and ``optimize_mirroring`` alone on that database, three on one thread and three on six, each mirrored the same 30,373 instances. So the stage gives one result here at either thread count, and the recorded base's run (2026-12-26, in an earlier session) gave another from the same files. What differed between them, the host or something else outside the committed files, was not found. A later OpenROAD has a change titled "dpl: make optimize_mirroring deterministic", which this build may lack; that was not checked.
+
+A rebuild from the same files therefore gave the same databases up to the scan chains and a different layout from the repair stage on. The release's base is a layout of its own, which its own sign-off judges; it is not the closing-round run's layout, and the README's figures stay those of the recorded runs until the release's sign-off has run.
 
 First route
 -----------
