@@ -43,6 +43,12 @@ Every stage ran on the flow's pinned thread counts (six, and twelve for the deta
      - 310 s
      - setup +16.9 ps at SS and hold +7.3 ps at FF after its repair, against +18.6 ps and +6.0 ps
    * - reroute
+     - 8,948 s
+     - 0 violations after eight iterations, against seven in 10,806 s
+   * - tune
+     - 175 s
+     - 11 cells swapped to SLVT against 90; setup +10.1 ps at SS against +14.7 ps
+   * - fill and GDS
      - running at this landing
      -
 
@@ -108,7 +114,12 @@ Closing round
 
 On the flow's extraction of the first route, setup at SS was -11.9 ps on ``clk`` and hold -17.1 ps at FF (recorded base: -10.3 ps and -14.9 ps), with 79 pins over the transition limit in all corners (77). After the useful skew (two buffers on the beat counter's clock nets, as before) and the repair, setup was +16.9 ps at SS and hold +7.3 / +19.9 / +26.2 ps at FF / TT / SS on ``clk``, +15.0 ps at FF on ``mgmt_clk``; 10,161 cells were added (9,905 before) and 10,167 new or resized cells legalized, and the wires of 88,453 nets were removed for the second route.
 
+Second route and swap
+---------------------
+
+The second route ran to the router's own end on twelve threads and finished clean in 2 h 28 min 29 s of router time, with a peak of 33.7 GB (the closing-round run's: 2 h 59 min, 33.8 GB): 32,760, 4,059, 2,516, 35, 3, 3, 7 and 0 violations after its eight iterations, the first four taking 34 min 20 s, 52 min 56 s, 35 min 54 s and 19 min 40 s. On the flow's extraction of it, setup was +6.6 ps at SS on ``clk`` and hold +8.8 / +16.1 / +26.0 ps at FF / TT / SS, with ``mgmt_clk`` at +295.4 ps setup and +13.9 ps hold at FF. The swap stage put 11 cells of the one endpoint under 10 ps on their SLVT twins, for +10.1 ps at SS with hold unchanged. These are the flow's own figures, not the sign-off's.
+
 Not run yet
 -----------
 
-At this landing the second route was running. Its swap, fill and GDS, the next stepping's repair round, and part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and the next stepping's route, swap, fill and GDS) had not run, so neither revision of the release has a verdict.
+At this landing fill and the GDS were running. The next stepping's repair round and part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and the next stepping's route, swap, fill and GDS) had not run, so neither revision of the release has a verdict.

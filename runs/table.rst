@@ -298,11 +298,11 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 2026-12-27-eco-sixth
    * - 2026-12-28
      - release run, part one: the base from a clean clone with an empty build folder (flow of 72021d5)
-     - closing round (the second route was running at this landing)
-     - +16.9 / +292.8 (closing round's repaired view on the first route's extracted wires)
+     - swap after the second route (fill and GDS were running at this landing)
+     - +10.1 / +295.4 (the swap stage's view on the second route's extracted wires)
      - not read
-     - +7.3 ps at FF after the closing round's repair
+     - +8.8 ps at FF (the same view)
      - 0 on the global routes
-     - 0 router violations on the first route after seven iterations
+     - 0 router violations on both routes, after seven and eight iterations
      - not read
      - 2026-12-28-release

@@ -12,7 +12,7 @@ Two revisions are delivered: the base, and the next stepping, an ECO on the rout
 
 **Next stepping: signed off.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
 
-**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the committed stages, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS=--record` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, had built the base through the closing round at this landing, with a clean first route (0 violations after seven iterations, 2 h 14 min, peak 32.5 GB); its second route was running, and neither revision of the release has a verdict yet. That part also showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
+**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the committed stages, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS=--record` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, had built the base through the second route and the swap at this landing, both routes clean (0 violations after seven iterations in 2 h 14 min at a peak of 32.5 GB, and after eight in 2 h 28 min at 33.7 GB; setup +10.1 ps at SS on the flow's own extraction after the swap); fill and the GDS were running, and neither revision of the release has a verdict yet. That part also showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
