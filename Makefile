@@ -83,7 +83,7 @@ droute: groute
 # and resized cells only, incremental global route, and removal of the signal wires; reroute then
 # routes the whole design again on the updated guides, and fill follows it.
 close: droute
-	$(call stage,close,$(BUILD)/droute.odb flow/fmc/close.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/close.tcl,$(BUILD)/close.odb)
+	$(call stage,close,$(BUILD)/droute.odb flow/fmc/close.tcl flow/lib/long_wires.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/close.tcl,$(BUILD)/close.odb)
 
 reroute: close
 	$(call stage,reroute,$(BUILD)/close.odb flow/fmc/reroute.tcl $(SETUP),$(OPENROAD) flow/fmc/reroute.tcl,$(BUILD)/reroute.odb)
@@ -184,7 +184,7 @@ eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 	eco-check-scan eco-check-reset eco-handoff eco-check-handoff eco-images
 
 eco-repair: $(ECO_AFTER)
-	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl eco/open_nets.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
+	$(call eco_stage,eco,$(ECO_BASE)/final.odb eco/repair.tcl flow/lib/long_wires.tcl eco/open_nets.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/repair.tcl,$(ECO_BUILD)/eco.odb)
 
 eco-route: eco-repair
 	$(call eco_stage,route,$(ECO_BUILD)/eco.odb eco/route.tcl eco/open_nets.tcl $(SETUP),$(ECO_ENV) $(OPENROAD) eco/route.tcl,$(ECO_BUILD)/route.odb)

@@ -2,6 +2,7 @@
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
+source flow/lib/long_wires.tcl
 set_thread_count $threads
 
 set base [expr {[info exists ::env(FMC_BASE)] ? $::env(FMC_BASE) : "build/fmc"}]
@@ -170,39 +171,6 @@ puts $record "drivers sped up: [speed_up 80]"
 set core [$block getCoreArea]
 set micron [$block getDbUnitsPerMicron]
 
-# Loads of a net with their places: the pin's name, or a port's, and its x and y.
-proc net_loads {net} {
-    set loads {}
-    foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} continue
-        lassign [[$load getInst] getLocation] x y
-        lappend loads [list [[$load getInst] getName]/[[$load getMTerm] getName] $x $y]
-    }
-    foreach bterm [$net getBTerms] {
-        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-        lappend loads [list [$bterm getName] [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-    }
-    return $loads
-}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-# Setup slack through a pin on the round's view; a pin that no setup check reaches has none.
-proc setup_slack {pin} {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} {
-        return $slack
-    }
-    if {$slack eq ""} {
-        return 1e30
-    }
-    error "setup slack through [get_full_name $pin] unread: '$slack'"
-}
 # Wires of the nets that the round changes
 # The base's extracted wires hold only for the nets that the round leaves as they are. Without
 # more, the round times a net that it makes, or that gains a new cell, without any wire
@@ -241,30 +209,6 @@ proc estimated {label} {
     puts $record "wires estimated after $label: [estimate_new_wires] nets"
 }
 
-# A buffer at the centre of the farther half of a net's cell loads (ports stay with the driver).
-proc split_far {name cell buffer_name} {
-    global block core micron
-    set net [$block findNet $name]
-    lassign [[net_driver $net] getLocation] dx dy
-    set cells {}
-    foreach load [net_loads $net] {
-        lassign $load pin x y
-        if {[string first / $pin] < 0} continue
-        lappend cells [list $pin $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
-    }
-    set cells [lsort -integer -index 3 $cells]
-    set far [lrange $cells [expr {[llength $cells] / 2}] end]
-    set sx 0.0
-    set sy 0.0
-    foreach load $far {
-        set sx [expr {$sx + [lindex $load 1]}]
-        set sy [expr {$sy + [lindex $load 2]}]
-    }
-    set x [expr {min(max($sx / [llength $far], [$core xMin]), [$core xMax]) / double($micron)}]
-    set y [expr {min(max($sy / [llength $far], [$core yMin]), [$core yMax]) / double($micron)}]
-    insert_buffer -buffer_cell $cell -net [sta::find_net $name] \
-        -load_pins [lmap load $far { sta::find_pin [lindex $load 0] }] -location [list $x $y] -buffer_name $buffer_name
-}
 # Incremental global route
 # It starts before the round's first change to the netlist, so that its end routes every net that
 # the round makes or changes. On the third ECO run it started after the wide nets were split, and
@@ -480,47 +424,7 @@ added "slow wire repeaters"
 #   wire_repeater53384, on a path that the round read at +3.9 ps with the repeater's cell in it,
 #   took that path to -24.1 ps at SS after the route (its cell 40 ps, the unseen wires of the new
 #   nets the rest).
-set long {}
-set strengthened {}
-set strong [$db findMaster BUFx12f_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-    if {[dict exists $base_cells [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
-        set box [$net getTermBBox]
-        if {[$box dx] + [$box dy] <= 45 * $micron} continue
-        if {[setup_slack [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]] < 30} {
-            if {[[$inst getMaster] getWidth] < [$strong getWidth]} {
-                $inst swapMaster $strong
-            }
-            lappend strengthened [$net getName]
-            continue
-        }
-        lappend long [$net getName]
-    }
-}
-
-set split 0
-foreach name $long {
-    set net [$block findNet $name]
-    set loads [net_loads $net]
-    if {[llength $loads] > 8} {
-        split_far $name BUFx4_ASAP7_75t_SL wire_repeater
-        incr split
-        continue
-    }
-    set sx 0.0
-    set sy 0.0
-    foreach load $loads {
-        set sx [expr {$sx + [lindex $load 1]}]
-        set sy [expr {$sy + [lindex $load 2]}]
-    }
-    lassign [[net_driver $net] getLocation] x y
-    set x [expr {min(max(($x + $sx / [llength $loads]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
-    set y [expr {min(max(($y + $sy / [llength $loads]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net $name] \
-        -location [list $x $y] -buffer_name wire_repeater
-}
+lassign [repeat_long_wires $base_cells] long split strengthened
 puts $record "long wires of new buffers: [llength $long] with a repeater, $split of them on their farther half ([join $long {, }])"
 puts $record "long wires of new buffers under 30 ps of setup slack, driven by BUFx12f instead: [llength $strengthened] ([join $strengthened {, }])"
 added "repeaters"

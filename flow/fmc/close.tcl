@@ -10,6 +10,7 @@
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
+source flow/lib/long_wires.tcl
 set_thread_count $threads
 
 load_stage droute {SS TT FF}
@@ -102,6 +103,29 @@ repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 30
 summary repaired
+
+# Long wires of new buffers
+# The transition repair times the nets that it makes without wires, since the extraction holds
+# only for the first route's nets, so a buffer that it adds can be left driving a long wire that
+# it never timed. On the release run's base (run record "Release run: both revisions from a clean
+# clone with an empty build folder"), whose closing round had no such rule, three of its buffers
+# (wire43040 and wire43041, BUFx2, and wire43084, BUFx4f) drove 78.6 to 95.2 um of wire after the
+# second route, and a sign-off run on that layout found 7 pins over the 150 ps transition limit at
+# SS on their nets (up to 197.8 ps). The placement estimate of the new nets' wires, as the ECO
+# round reads them, was tried first on a copy of that base's first route and read those nets well
+# under the limit, so it would not have found them. The ECO round's rule for long wires of new
+# buffers does: on the same copy it gave a repeater to 21 nets, the three among them. Setup and
+# hold are repaired once more after it at the same margins, since the repeaters change the paths
+# through them; on that copy the second hold repair also took the worst hold at FF on clk from
+# +7.3 ps, under the 15 ps margin, to +15.0 ps.
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+lassign [repeat_long_wires $masters] long split strengthened
+puts $record "long wires of new buffers: [llength $long] with a repeater, $split of them on their farther half ([join $long {, }])"
+puts $record "long wires of new buffers under 30 ps of setup slack, driven by BUFx12f instead: [llength $strengthened] ([join $strengthened {, }])"
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 30
+summary repeated
 
 # Legalization of new and resized cells, with every other cell locked
 set moved {}
