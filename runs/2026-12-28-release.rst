@@ -1,7 +1,7 @@
 Release run: both revisions from a clean clone with an empty build folder
 =========================================================================
 
-Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, as far as it had gone at this landing; the second part and the verdicts are still to run.
+Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
 
 Part one
 --------
@@ -49,7 +49,7 @@ Every stage ran on the flow's pinned thread counts (six, and twelve for the deta
      - 175 s
      - 11 cells swapped to SLVT against 90; setup +10.1 ps at SS against +14.7 ps
    * - fill and GDS
-     - running at this landing
+     - 205 s, 29 s
      -
 
 So the stages up to the global routes took 37 min 18 s, against the 51 minutes that the README gives from the closure pass.
@@ -119,7 +119,39 @@ Second route and swap
 
 The second route ran to the router's own end on twelve threads and finished clean in 2 h 28 min 29 s of router time, with a peak of 33.7 GB (the closing-round run's: 2 h 59 min, 33.8 GB): 32,760, 4,059, 2,516, 35, 3, 3, 7 and 0 violations after its eight iterations, the first four taking 34 min 20 s, 52 min 56 s, 35 min 54 s and 19 min 40 s. On the flow's extraction of it, setup was +6.6 ps at SS on ``clk`` and hold +8.8 / +16.1 / +26.0 ps at FF / TT / SS, with ``mgmt_clk`` at +295.4 ps setup and +13.9 ps hold at FF. The swap stage put 11 cells of the one endpoint under 10 ps on their SLVT twins, for +10.1 ps at SS with hold unchanged. These are the flow's own figures, not the sign-off's.
 
+Next stepping's repair round on part one's base
+-----------------------------------------------
+
+``make eco-repair`` ended rc 0 after 10 min 46 s. On the base's 106,288 cells and macros it added 2,104 cells (1.98%), resized 3,446 (3.24%), moved 295 (0.28%) and removed none; its long-wire rule gave a repeater to 92 nets (7 of them on their farther half) and BUFx12f to the drivers of 2. On the round's own view setup at SS was +19.1 ps and 2 pins were over 100 ps at SS (``u_dly.g_stage[6].payload[235]$_DFF_P_/D`` 100.86 ps, ``hold55135/Y`` 100.80 ps). This round's database is superseded: the base changed (below), so the round runs again on the new base.
+
+Sign-off run on part one's base: SIGNOFF FAIL, electrical
+--------------------------------------------------------
+
+``signoff run signoff/fmc.toml -j 8`` (not recorded, its own output folder) on part one's base, 2026-12-28 05:16 to 06:01 UTC, 45 min 14 s, peak 18.4 GB:
+
+::
+
+   SIGNOFF FAIL fmc (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+   slew/func/SS  fail  7 pins over; worst place22003/A 0.1978 ns (at most 0.15), _067360_/A1 0.1978 ns (at most 0.15)
+   slew/func/TT  fail  2 pins over; worst place22003/A 0.1575 ns (at most 0.15), _067360_/A1 0.1575 ns (at most 0.15)
+
+The shift mode's items read the same. Every other check passed, slack among them (setup +9.9 ps at SS, hold +8.8 ps at FF, both in ``func``), with DRC and LVS clean and IR drop 1.64%.
+
+All seven pins are loads of three nets driven by buffers that the closing round's transition repair inserted (they are not in the global route's database): ``net43039`` and ``net43040``, driven by ``wire43040`` and ``wire43041`` (BUFx2), and ``net43083`` driven by ``wire43084`` (BUFx4f), with 78.6, 93.1 and 95.2 um between their pins (half-perimeter). The round repairs on the first route's extracted wires, and a net that it creates has no wire there, so it timed these nets without their wires, as the first ECO runs timed theirs. The recorded base's closing round has the same weakness; its layout had no such net over the limit.
+
+Two changes were tried on a copy of part one's first route, in a build folder of their own:
+
+- The ECO round's placement estimate of the new nets' wires after each repair, with further transition repair on that view. On that view the three nets read well under the limit (``place22003/A`` about 50 ps, against 197.8 ps at sign-off), and the same three buffers were made; one port pin at 150.7 ps was the only pin over. So the estimate would not have found them, and it was not adopted.
+- The ECO round's rule for long wires of new buffers (a BUFx4 repeater on every net over 45 um that a new buffer drives), after the round's repair, then setup and hold repair once more at the round's margins. It gave a repeater to 21 nets, the three among them, with setup +18.5 ps at SS and hold +15.0 ps at FF on ``clk`` (the single hold repair had left +7.3 ps, under its own 15 ps margin), and 10,363 cells added; 5 min 34 s.
+
+The closing round now has the second change (commit 799dd09), and the rule is shared by both rounds in one file. The ECO round with the shared file, run again on part one's base in a folder of its own (10 min 16 s, 7.8 GB), wrote the same report as before, line for line, and a database with the same instances, masters, places, orientations and connections (its file differs in bytes, as saved databases do).
+
+Part one again from the closing round
+-------------------------------------
+
+A clean clone of main at 799dd09 on the same build folder, from 2026-12-28 06:39 UTC: ``make final``, then a sign-off run on the base (not recorded), then ``make eco``. The stages up to the first route took their databases as they stood by their input stamps. This section is filled in as the run goes; at this landing: see below.
+
 Not run yet
 -----------
 
-At this landing fill and the GDS were running. The next stepping's repair round and part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and the next stepping's route, swap, fill and GDS) had not run, so neither revision of the release has a verdict.
+Part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) had not run, so neither revision of the release has a verdict.

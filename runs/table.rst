@@ -298,11 +298,11 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 2026-12-27-eco-sixth
    * - 2026-12-28
      - release run, part one: the base from a clean clone with an empty build folder (flow of 72021d5)
-     - swap after the second route (fill and GDS were running at this landing)
-     - +10.1 / +295.4 (the swap stage's view on the second route's extracted wires)
+     - GDS, and a sign-off run (not recorded): SIGNOFF FAIL, electrical only (7 pins over 150 ps at SS, worst 197.8 ps)
+     - +9.9 (sign-off, worst of both clocks)
      - not read
-     - +8.8 ps at FF (the same view)
+     - +8.8 ps at FF (sign-off)
      - 0 on the global routes
-     - 0 router violations on both routes, after seven and eight iterations
-     - not read
+     - 0 router violations on both routes, after seven and eight iterations; sign-off DRC and traced LVS pass
+     - 17,511
      - 2026-12-28-release
