@@ -149,9 +149,24 @@ The closing round now has the second change (commit 799dd09), and the rule is sh
 Part one again from the closing round
 -------------------------------------
 
-A clean clone of main at 799dd09 on the same build folder, from 2026-12-28 06:39 UTC: ``make final``, then a sign-off run on the base (not recorded), then ``make eco``. The stages up to the first route took their databases as they stood by their input stamps. This section is filled in as the run goes; at this landing: see below.
+A clean clone of main at 799dd09 on the same build folder ran ``make final`` from 2026-12-28 06:39 UTC. The stages up to the first route took their databases as they stood by their input stamps (``inputs unchanged`` for each). Part two follows it on the same folder (below).
+
+The closing round took 331 s. On the first route's extraction it read what it read before (setup -11.9 ps at SS, hold -17.1 ps at FF, 79 transition pins), and after its first repair the same figures as in part one (setup +16.9 ps at SS, hold +7.3 ps at FF on ``clk``). The new rule then gave a repeater to 21 nets, one of them on its farther half, and strengthened no driver; ``net43039``, ``net43040`` and ``net43083`` are among the 21. After setup and hold repair once more:
+
+::
+
+   repeated  ss  setup clk       worst    18.5 ps
+   repeated  ss  hold  clk       worst    26.2 ps
+   repeated  tt  hold  clk       worst    19.9 ps
+   repeated  ff  hold  clk       worst    15.0 ps
+   repeated  ss  setup mgmt_clk  worst   292.8 ps
+   repeated  ff  hold  mgmt_clk  worst    15.0 ps
+   closing round: 105466 instances before, 10363 added, 10380 new or resized cells legalized
+   closing round: wires removed from 88436 nets
+
+These are the same figures as the trial on the copy of the first route.
 
 Not run yet
 -----------
 
-Part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) had not run, so neither revision of the release has a verdict.
+Part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) starts from a new clean clone of main when ``make final`` ends, provided that the clone's flow files equal 799dd09's. At this landing the second route was running, so neither revision of the release has a verdict.
