@@ -1,7 +1,7 @@
 Release run: both revisions from a clean clone with an empty build folder
 =========================================================================
 
-Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
+Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS="--record --release"`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
 
 Part one
 --------
@@ -169,4 +169,4 @@ These are the same figures as the trial on the copy of the first route.
 Not run yet
 -----------
 
-Part two (``make signoff SIGNOFF_FLAGS=--record``: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) starts from a new clean clone of main when ``make final`` ends, provided that the clone's flow files equal 799dd09's. At this landing the second route was running, so neither revision of the release has a verdict.
+Part two (``make signoff SIGNOFF_FLAGS="--record --release"``, the release bars under which nothing may be open: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) starts from a new clean clone of main when ``make final`` ends, provided that the clone's flow files equal 799dd09's. At this landing the second route was running, so neither revision of the release has a verdict.
