@@ -123,6 +123,31 @@ set micron [$block getDbUnitsPerMicron]
 lassign [repeat_long_wires $masters] long split strengthened
 puts $record "long wires of new buffers: [llength $long] with a repeater, $split of them on their farther half ([join $long {, }])"
 puts $record "long wires of new buffers under 30 ps of setup slack, driven by BUFx12f instead: [llength $strengthened] ([join $strengthened {, }])"
+
+# Long port wires
+# The transition repair leaves an output port whose wire alone is too slow: vrd_data[15] runs from
+# its port buffer (place14386, about 93 um into the core) to its pin on the west edge over 122 um
+# of pin half-perimeter, and the release run's base with the rule above still read 152.0 ps at SS
+# there at sign-off, the only pin over the 150 ps limit. The ECO round's rule for such ports is
+# used here at the closing round's own margin: an output port whose slew reads over 112.5 ps (the
+# 150 ps limit less the 25% transition margin above) on this view gets a BUFx4 halfway between
+# its driver and its pin.
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set slew [get_property [sta::find_pin [$bterm getName]] slew_max]
+    if {$slew eq "" || $slew <= 112.5} continue
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max((2 * $x + [$box xMin] + [$box xMax]) / 4, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max((2 * $y + [$box yMin] + [$box yMax]) / 4, [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [sta::find_net [[$bterm getNet] getName]] \
+        -location [list $x $y] -buffer_name port_wire_buffer
+    lappend ports "[$bterm getName] [format %.1f $slew]"
+}
+puts $record "long port wires, over 112.5 ps at the port: [llength $ports] with a buffer halfway ([join $ports {, }])"
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 30
 summary repeated
