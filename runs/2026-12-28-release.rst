@@ -1,7 +1,7 @@
 Release run: both revisions from a clean clone with an empty build folder
 =========================================================================
 
-Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS="--record --release"`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
+Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
 
 Part one
 --------
@@ -166,7 +166,44 @@ The closing round took 331 s. On the first route's extraction it read what it re
 
 These are the same figures as the trial on the copy of the first route.
 
+The second route ran to the router's own end on twelve threads and finished clean in 2 h 26 min 5 s of router time (stage 8,801 s), with a peak of 33.9 GB: 33,190, 4,046, 2,366, 66, 5, 5 and 0 violations after its seven iterations, the first four taking 33 min 48 s, 51 min 19 s, 33 min 50 s and 18 min 14 s; 1,131,665 vias. On the flow's extraction of it, setup was +13.6 ps at SS on ``clk`` and hold +8.9 / +16.2 / +25.3 ps at FF / TT / SS, with ``mgmt_clk`` at +298.4 ps setup and +14.3 ps hold at FF, so the swap stage swapped no cell (it swaps on setup paths under 10 ps). Swap 163 s, fill 185 s, GDS 28 s; ``make final`` ended rc 0 at 09:18 UTC, 2 h 38 min 29 s after its start.
+
+Part two
+--------
+
+A clean clone of main at 75fa6e7 (its flow files equal 799dd09's) on the same build folder started ``make signoff SIGNOFF_FLAGS="--record --release"`` at 09:18 UTC, when ``make final`` ended. Every stage of the base stood by its stamp. The base's sign-off run stopped at once:
+
+::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So the release bars compare a run with the record, and the record is written by a run of its own. The target went on as written: the base's own checks all passed on this layout (clock transition, worst 61.0 ps at SS; port register skew and SRAM clock offset; SLVT share and hold-buffer area; the scan flush; the four-state reset run), and it started the next stepping's repair round. The rest of part two was then run as the target's two halves, from the same clone:
+
+::
+
+   signoff run signoff/fmc.toml -j 8 --record        # the base, from 09:29 UTC
+   make eco-signoff SIGNOFF_FLAGS=--record           # the next stepping: its stages by their stamps, sign-off, own checks
+
+The next stepping's repair round (665 s in the target) read the base's 106,490 cells and macros with setup +13.6 ps at SS and 1,971 pins over 100 ps at SS, and added 2,074 cells (1.95%), resized 3,430 (3.22%), moved 302 (0.28%) and removed none: 94 wide-net splits, 1,821 and 45 transition repair buffers, 21 and 1 hold buffers, 2 repeaters on slow base wires, 89 repeaters on long wires of its new buffers (9 on their farther half) and BUFx12f on 2. On its own view setup was +20.2 ps at SS and no pin over 100 ps at any corner.
+
+The target itself was stopped when its repair round had ended and before its route, which ``make eco-signoff`` runs after the base's sign-off (one detailed router and a sign-off run do not fit the machine's memory together). A run with ``--release`` on the same layouts, after the record, has not run.
+
+The base's recorded sign-off run
+--------------------------------
+
+``signoff run signoff/fmc.toml -j 8 --record`` from the clone of 75fa6e7, 09:29 to 10:20 UTC (50 min 51 s, peak 18.5 GB), on the base built with the long-wire rule:
+
+::
+
+   SIGNOFF FAIL fmc (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slew/func/SS   fail  1 pins over; worst vrd_data[15] 0.152 ns (at most 0.15)
+   slew/shift/SS  fail  1 pins over; worst vrd_data[15] 0.152 ns (at most 0.15)
+
+TT and FF passed (worst 133.8 ps and 132.0 ps). Slack passed: setup +13.1 ps at SS, hold +8.9 ps at FF. The seven pins of part one's failure are gone. The one pin left is the output port ``vrd_data[15]``: its port buffer ``place14386`` (BUFx4) sits about 93 um into the core, and the net spans 122 um of pin half-perimeter to the pin on the west edge. The closing round's transition repair leaves such a port, as the ECO round's notes on long port wires already said. The runs' figures that this run wrote to the clone's ``runs/signoff.csv`` are not committed, since the run failed.
+
+The next stepping's route, started after this run, was stopped, since its base changes. The closing round now also gives an output port whose slew reads over 112.5 ps on its view a buffer halfway along its wire (commit e5531fd). ``make final`` from a clean clone of e5531fd on the same folder started at 14:25 UTC, minutes before the working session ended; it has no result in this record.
+
 Not run yet
 -----------
 
-Part two (``make signoff SIGNOFF_FLAGS="--record --release"``, the release bars under which nothing may be open: both sign-off runs, both sets of own checks and whatever of the next stepping's stages its stamps call for) starts from a new clean clone of main when ``make final`` ends, provided that the clone's flow files equal 799dd09's. At this landing the second route was running, so neither revision of the release has a verdict.
+The base with the port-wire rule (its closing round, second route, sign-off), the next stepping on it, and a run with ``--release`` after the record. Neither revision of the release has a passing verdict.

@@ -12,7 +12,7 @@ Two revisions are delivered: the base, and the next stepping, an ECO on the rout
 
 **Next stepping: signed off.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
 
-**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages of their time built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the stages as they were at commit 51574e6, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS="--record --release"` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, built the base to GDS with both routes clean, and a sign-off run on that base (not recorded) ended SIGNOFF FAIL on electrical alone: 7 pins over 150 ps at SS (worst 197.8 ps), all loads of three nets that buffers of the closing round's own transition repair drive over 78.6 to 95.2 um of wire, which the round had timed without wires. The recorded base's round had the same weakness and no such net over the limit. The closing round therefore now gives the long wires of its new buffers a repeater, by the rule that the ECO round already used, and repairs setup and hold once more after it (commit 799dd09); the committed close stage is no longer the one that built the recorded base. The release's base is being built again from that round on the same folder (the stages up to the first route stand by their stamps); see the run record for how far it had gone at this landing. The same part showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
+**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages of their time built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the stages as they were at commit 51574e6, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS=--record` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, built the base to GDS with both routes clean, and a sign-off run on that base (not recorded) ended SIGNOFF FAIL on electrical alone: 7 pins over 150 ps at SS (worst 197.8 ps), all loads of three nets that buffers of the closing round's own transition repair drive over 78.6 to 95.2 um of wire, which the round had timed without wires. The recorded base's round had the same weakness and no such net over the limit. The closing round therefore now gives the long wires of its new buffers a repeater, by the rule that the ECO round already used, and repairs setup and hold once more after it (commit 799dd09); the committed close stage is no longer the one that built the recorded base. The base built again with that round failed its recorded sign-off run on one pin alone, the output port `vrd_data[15]` at 152.0 ps at SS, 122 um from its port buffer; the closing round now also buffers such port wires (commit e5531fd), and that base has not been built yet. The same part showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
@@ -50,7 +50,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes at four threads (11 min 50 s on the clone of commit 6b0d4c2).
 
-`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The release run is `make signoff SIGNOFF_FLAGS="--record --release"`: `--record` writes the runs' figures to `runs/signoff.csv`, and `--release` applies the sign-off command's release bars, under which nothing may be open.
+`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h 30 min, most of it in three detailed routes: on the closure pass, 51 minutes to the global routes and 2 h 29 min for the first route (twelve threads, peak 32.4 GB); on the closing-round run, 6 minutes for the closing round, 3 h 0 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 54 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The release run is `make signoff SIGNOFF_FLAGS=--record`, which writes the runs' figures to `runs/signoff.csv`. The sign-off command's release bars (`--release`, under which nothing may be open) compare a run's figures with that record, so they do not go together with `--record` (the command stops at once: "CI and releases compare figures with the record; write it in a run of your own") and apply in a run of their own after it, `make signoff SIGNOFF_FLAGS=--release`.
 
 `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth, fifth and sixth ECO runs' databases it passed every check (5 min 59 s, 4 min 1 s and 4 min 11 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
