@@ -203,7 +203,37 @@ TT and FF passed (worst 133.8 ps and 132.0 ps). Slack passed: setup +13.1 ps at 
 
 The next stepping's route, started after this run, was stopped, since its base changes. The closing round now also gives an output port whose slew reads over 112.5 ps on its view a buffer halfway along its wire (commit e5531fd). ``make final`` from a clean clone of e5531fd on the same folder started at 14:25 UTC, minutes before the working session ended; it has no result in this record.
 
+The base with the port-wire rule
+--------------------------------
+
+``make final`` from the clone of e5531fd on the same folder (2026-12-28 14:25 UTC) ran the closing round again from the first route, which stood by its stamp (360 s, rc 0). Its figures up to the long-wire rule are those above; then:
+
+::
+
+   long wires of new buffers: 21 with a repeater, 1 of them on their farther half
+   long port wires, over 112.5 ps at the port: 1 with a buffer halfway (vrd_data[15] 150.7)
+   repeated  ss  setup clk       worst    18.5 ps
+   repeated  ff  hold  clk       worst    15.0 ps
+   closing round: 105466 instances before, 10364 added, 10381 new or resized cells legalized
+   closing round: wires removed from 88435 nets
+
+So the rule buffered one port, the one that failed, and no other. The working session ended during the second route, which stopped with it. A clean clone of 81424c2 (the same flow files) started ``make final`` again at 14:54 UTC; the closing round stood by its stamp and the second route started over.
+
+The swap stage's transition swaps
+---------------------------------
+
+The failed sign-off run above showed the next pin after ``vrd_data[15]`` at 141.6 ps at SS (``_064310_/A``; 133.8 ps at TT), on a net of the second route that no stage after it looks at for transition, while the swap stage already reads the second route's extraction. That extraction gave the same figure as the sign-off run for ``vrd_data[15]`` (152.0 ps at SS). The swap stage now also gives the driver of each net with a pin over 140 ps at any corner its SLVT twin, with the next stepping's swap rules and its 8 ps hold guard, before its setup swaps (commit 8c34469). Run on that failed base's routed database in a folder of its own (about 4 min), it swapped two drivers, the port buffer ``place14386`` (BUFx4) and ``wire29539`` (BUFx12f), kept none for hold, and left:
+
+::
+
+   swapped ss  setup clk       worst    13.6 ps
+   swapped ff  hold  clk       worst     8.9 ps
+   swapped ss  transition: 0 pins over 140 ps, 0 over 150 ps, least slack at u_drn.u_message_fifo.g_entry[3].entry_data[73]$_DFF_P_/D (133.5 ps against 140 ps)
+   swapped tt  transition: 0 pins over 140 ps, 0 over 150 ps, least slack at _064310_/A (129.6 ps against 140 ps)
+
+Setup and hold read as before the swaps. The sign-off command has not run on that database. The run from the clone of 81424c2 then ran its swap stage as it was before this change, and a clean clone of 8c34469 on the same folder ran ``make final`` after it, which ran the swap stage again, then fill and GDS.
+
 Not run yet
 -----------
 
-The base with the port-wire rule (its closing round, second route, sign-off), the next stepping on it, and a run with ``--release`` after the record. Neither revision of the release has a passing verdict.
+The second route of the base with the port-wire rule, its swap stage, fill and GDS, its recorded sign-off run and own checks, the next stepping on it, and a run with ``--release`` after the record. Neither revision of the release has a passing verdict.

@@ -12,7 +12,7 @@ Two revisions are delivered: the base, and the next stepping, an ECO on the rout
 
 **Next stepping: signed off.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the base's final database through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
 
-**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages of their time built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the stages as they were at commit 51574e6, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS=--record` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, built the base to GDS with both routes clean, and a sign-off run on that base (not recorded) ended SIGNOFF FAIL on electrical alone: 7 pins over 150 ps at SS (worst 197.8 ps), all loads of three nets that buffers of the closing round's own transition repair drive over 78.6 to 95.2 um of wire, which the round had timed without wires. The recorded base's round had the same weakness and no such net over the limit. The closing round therefore now gives the long wires of its new buffers a repeater, by the rule that the ECO round already used, and repairs setup and hold once more after it (commit 799dd09); the committed close stage is no longer the one that built the recorded base. The base built again with that round failed its recorded sign-off run on one pin alone, the output port `vrd_data[15]` at 152.0 ps at SS, 122 um from its port buffer; the closing round now also buffers such port wires (commit e5531fd), and that base has not been built yet. The same part showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
+**Release 1.0 is not made.** Both revisions are signed off, each by a whole sign-off run on layouts that the committed stages of their time built, but release 1.0 needs both built and signed off by one `make signoff` from a clean checkout. That single run takes about 11 h 30 min on this machine (three detailed routes), longer than a working session here, in which any stop ends every run. The base's figures below come from runs of the stages as they were at commit 51574e6, each rebuilt only where its inputs' content changed; the next stepping's come from the sixth ECO run, whose files are those of commit 0764f09 (its build folder was `build/fmc_eco_r6`, so that the fifth run's stayed for its record). The release run is therefore made in two parts on one build folder that began empty, the second a `make signoff SIGNOFF_FLAGS=--record` from a new clean clone with the same flow files, which takes the first part's databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Its first part, from a clean clone of commit 72021d5, built the base to GDS with both routes clean, and a sign-off run on that base (not recorded) ended SIGNOFF FAIL on electrical alone: 7 pins over 150 ps at SS (worst 197.8 ps), all loads of three nets that buffers of the closing round's own transition repair drive over 78.6 to 95.2 um of wire, which the round had timed without wires. The recorded base's round had the same weakness and no such net over the limit. The closing round therefore now gives the long wires of its new buffers a repeater, by the rule that the ECO round already used, and repairs setup and hold once more after it (commit 799dd09); the committed close stage is no longer the one that built the recorded base. The base built again with that round failed its recorded sign-off run on one pin alone, the output port `vrd_data[15]` at 152.0 ps at SS, 122 um from its port buffer; the closing round now also buffers such port wires (commit e5531fd), and the swap stage gives the driver of each net with a pin over 140 ps of transition its SLVT twin (commit 8c34469); the base built with both has no sign-off result at this commit. The same part showed that a rebuild from the same files at the same thread counts gave the same databases as the recorded base up to the scan chains only: the repair stage's first detailed-placement mirroring moved 35,825 instances against the recorded base's 35,828 (a run of 2026-12-26), and the layouts part from there. The stage repeated its own result in two more runs here, so what differed from that earlier run was not found. The release's base is therefore a layout of its own, which its own sign-off will judge, and the figures below stay those of the recorded runs.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
@@ -67,4 +67,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification, the integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and the worst paths of the signed-off runs (`runs/paths/`, written by `flow/worst_paths.py`) |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap of cells on setup paths under 10 ps to their SLVT twins, which share outline and pins, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only, setup and hold once more and a second legalization, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the recorded base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, a buffer halfway along each output port wire whose transition reads over 112.5 ps, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap to their SLVT twins, which share outline and pins, of the driver of each net with a pin over 140 ps of transition and of the cells on setup paths under 10 ps, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only, setup and hold once more and a second legalization, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the recorded base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
