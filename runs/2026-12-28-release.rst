@@ -1,7 +1,7 @@
 Release run: both revisions from a clean clone with an empty build folder
 =========================================================================
 
-Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, a sign-off run on its base that failed, the change to the closing round that the failure called for, and the base built again from that round on the same folder; the second part and the verdicts are still to run.
+Release 1.0 needs both revisions built and signed off by one ``make signoff`` from a clean checkout. That takes longer than a working session here (about 11 h 30 min, three detailed routes), and any stop ends every run, so the release run is made in two parts on one build folder that began empty. The stages stamp the content of their inputs, so the second part, a ``make signoff SIGNOFF_FLAGS=--record`` from a new clean clone whose flow files are the same, takes the first part's databases as they stand and runs the rest. This record holds the first part, the sign-off runs on its bases that failed, the changes to the closing round and the swap stage that the failures called for, the base built again on the same folder and its recorded sign-off run, which passed; the next stepping on that base is still to run.
 
 Part one
 --------
@@ -233,7 +233,63 @@ The failed sign-off run above showed the next pin after ``vrd_data[15]`` at 141.
 
 Setup and hold read as before the swaps. The sign-off command has not run on that database. The run from the clone of 81424c2 then ran its swap stage as it was before this change, and a clean clone of 8c34469 on the same folder ran ``make final`` after it, which ran the swap stage again, then fill and GDS.
 
+The base with both changes
+--------------------------
+
+The second route from the clone of 81424c2 (the closing round by its stamp) ran to the router's own end on twelve threads and finished clean in 2 h 28 min 0 s of router time (stage 8,920 s), with a peak of 33.8 GB: 32,986, 3,863, 2,593, 64, 4, 4 and 0 violations after its seven iterations, the first four taking 34 min 41 s, 51 min 29 s, 33 min 57 s and 18 min 44 s; 994,589 um of wire and 1,132,451 vias. That clone's swap stage (the one before commit 8c34469), fill and GDS ran after it; then the clone of 8c34469 ran ``make final`` on the same folder from 17:29 UTC, in which every stage up to the second route stood by its stamp and the swap stage ran again (178 s):
+
+::
+
+   routed  ss  setup clk       worst    -2.5 ps
+   routed  ff  hold  clk       worst     8.9 ps
+   routed  ss  transition: 1 pins over 140 ps, 0 over 150 ps, least slack at _064310_/A (140.3 ps against 140 ps)
+   transition at ss: 1 pins over 140 ps (limit 150 ps), 1 drivers swapped to SLVT
+   pass 1: 1 endpoints under 10 ps at SS, 5 cells swapped to SLVT
+   cells swapped to SLVT: 6; drivers of slow nets kept for hold (under 8 ps at their output): 0
+   swapped ss  setup clk       worst    12.0 ps
+   swapped ss  hold  clk       worst    25.7 ps
+   swapped tt  hold  clk       worst    16.2 ps
+   swapped ff  hold  clk       worst     8.9 ps
+   swapped ss  setup mgmt_clk  worst   299.0 ps
+   swapped ff  hold  mgmt_clk  worst    14.5 ps
+   swapped ss  transition: 0 pins over 140 ps, 0 over 150 ps, least slack at u_drn.u_message_fifo.g_entry[3].entry_data[73]$_DFF_P_/D (138.1 ps against 140 ps)
+
+This route left setup at -2.5 ps at SS on one endpoint (the route before it left +13.6 ps), which the setup swaps closed, and ``vrd_data[15]`` no longer among the slowest pins.
+
+The base's recorded sign-off run, again
+---------------------------------------
+
+``signoff run signoff/fmc.toml -j 8 --record`` from the clone of 8c34469, 17:36 to 18:24 UTC (48 min 36 s, peak 18.7 GB), on that base:
+
+::
+
+   SIGNOFF PASS fmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every class passed in ``func`` and ``shift`` at SS, TT and FF. From its items and timing reports (worst paths in ``runs/paths/release-base.txt``):
+
+- slack: setup +11.6 ps at SS on ``clk`` (``tap_valid`` to ``u_tap.beat_count[6]``), +298.4 ps on ``mgmt_clk``; hold +25.7 / +16.2 / +8.9 ps at SS / TT / FF on ``clk`` and +34.8 / +21.2 / +14.5 ps on ``mgmt_clk``, the same in both modes;
+- electrical: no pin over 150 ps; worst 138.1 ps at SS (``u_drn.u_message_fifo.g_entry[3].entry_data[73]`` D pin) and 128.3 ps at TT and FF (``_064310_/A``);
+- routing: no violation, open or short, 994,589 um of wire; DRC: nothing beyond a stock block's rules (106,735 markers in 15 rules that stock blocks break too, on 132 of 660 windows); traced LVS: no short, no open net of 108,884;
+- IR drop: VDD 1.64% (11.5 mV), VSS 1.61% (11.3 mV); power 136.9 mW at TT on the workload (92.3 mW of it the SRAMs' stated power, an estimate);
+- bench, coverage (99.4% lines, 98.7% branches), mutants (30 of 30 and 20 of 20) and equivalence passed as before.
+
+The run wrote the base's figures to the clone's ``runs/signoff.csv``, which is committed with this record; its ``fmc_eco`` rows are those of the sixth ECO run's record, since the next stepping on this base has not been signed off.
+
+The base's own checks (``flow/own_checks.sh``) on this layout:
+
+- clock transition: no clock pin over 80 ps, worst 62.9 ps at SS (``clkbuf_leaf_85_clk/A``);
+- port register skew: 27.7 ps at SS and 24.4 ps at FF on ``clk``, 8.1 and 9.1 ps on ``mgmt_clk`` (at most 47 ps of the mean); SRAM clock offset at least 49.4 ps at FF and 71.6 ps at SS (at least 40 ps);
+- SLVT share 0.8% (849 of 106,474 cells); hold buffers 21,162, 8.8% of cell area (under 10%);
+- scan flush: 18 chains, 21,966 flops, every chain returned its pattern (1,378 shifts); four-state reset run: no control output unknown after reset.
+
+All passed (10 min 48 s, beside the next stepping's repair round). So the release's base is signed off: built by the committed flow of 8c34469 from a clean clone on a folder that began empty (in parts, each stage rebuilt where its inputs' content changed), judged by a recorded sign-off run and the own checks.
+
+The next stepping on this base
+------------------------------
+
+``make eco-signoff SIGNOFF_FLAGS=--record`` started from the same clone at 18:24 UTC, when the base's sign-off ended: its repair round, route, swap, fill and GDS, its recorded sign-off run and own checks. It had no result when this record was written.
+
 Not run yet
 -----------
 
-The second route of the base with the port-wire rule, its swap stage, fill and GDS, its recorded sign-off run and own checks, the next stepping on it, and a run with ``--release`` after the record. Neither revision of the release has a passing verdict.
+The next stepping on the release's base (running, above), and a run with ``--release`` after the record. The release's base is signed off; its next stepping is not yet.

@@ -3,19 +3,19 @@ fmc,bench_beats_per_kcycle,1000
 fmc,bench_cycles,10052
 fmc,bench_lookups_per_kcycle,500
 fmc,bench_verdict_latency_max,10
-fmc,cell_area_um2,17496.2
+fmc,cell_area_um2,17526.6
 fmc,core_area_um2,60052
 fmc,die_area_um2,62218
 fmc,excepted_endpoints,1436
 fmc,exceptions,16
-fmc,hold_slack_ns,0.006998
+fmc,hold_slack_ns,0.008884
 fmc,max_delays_ns,0.943
 fmc,period_ns,0.9434
-fmc,power_mw,136.818
-fmc,setup_slack_ns,0.014499
+fmc,power_mw,136.904
+fmc,setup_slack_ns,0.011576
 fmc,synth_cells,65917
 fmc,timed_endpoints,95536
-fmc,wire_length_um,992204
+fmc,wire_length_um,994589
 fmc_eco,bench_beats_per_kcycle,1000
 fmc_eco,bench_cycles,10052
 fmc_eco,bench_lookups_per_kcycle,500

@@ -306,3 +306,23 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations on both routes, after seven and eight iterations; sign-off DRC and traced LVS pass
      - 17,511
      - 2026-12-28-release
+   * - 2026-12-28
+     - release run: the base again from the closing round with the rule for long wires of its new buffers (flow of 799dd09)
+     - recorded sign-off run: SIGNOFF FAIL, electrical only (1 pin over 150 ps at SS, vrd_data[15] at 152.0 ps)
+     - +13.1 / +298.4 (sign-off; the flow's view for mgmt_clk)
+     - not read
+     - +8.9 ps at FF (sign-off)
+     - 0 on the global routes
+     - 0 router violations on both routes; sign-off DRC and traced LVS pass
+     - 17,526.5
+     - 2026-12-28-release
+   * - 2026-12-28
+     - release run: the base with the port-wire rule and the swap stage's transition swaps (flow of 8c34469)
+     - recorded sign-off run: SIGNOFF PASS (28 passed)
+     - +11.6 / +298.4
+     - 0
+     - +8.9 ps at FF (sign-off)
+     - 0 on the global routes
+     - 0 router violations on both routes, after seven iterations each; sign-off routing, DRC and traced LVS pass
+     - 17,527
+     - 2026-12-28-release
