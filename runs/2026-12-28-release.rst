@@ -287,7 +287,17 @@ All passed (10 min 48 s, beside the next stepping's repair round). So the releas
 The next stepping on this base
 ------------------------------
 
-``make eco-signoff SIGNOFF_FLAGS=--record`` started from the same clone at 18:24 UTC, when the base's sign-off ended: its repair round, route, swap, fill and GDS, its recorded sign-off run and own checks. It had no result when this record was written.
+``make eco-signoff SIGNOFF_FLAGS=--record`` started from the same clone at 18:24 UTC, when the base's sign-off ended: its repair round, route, swap, fill and GDS, its recorded sign-off run and own checks. Its repair round (652 s) read the base's 106,491 cells and macros (setup +12.0 ps at SS, no hold endpoint under 10 ps of uncertainty, 2,049 pins over 100 ps at SS, 126 at TT, 107 at FF) and wrote:
+
+::
+
+   cells added     2086  1.96% of 106491
+   cells removed      0  0.00% of 106491
+   cells resized   3449  3.24% of 106491
+   cells moved      299  0.28% of 106491
+   repaired func  ss  hold     0 endpoints, worst   none ps   setup   0 endpoints, worst   16.5 ps   transition    0 pins
+
+Of the added cells, 95 split wide nets, 1,828 and 50 are transition repair buffers, 23 hold buffers, 2 repeaters on slow base wires (``net23601`` 95.8 ps, ``net29667`` 100.0 ps), 87 repeaters on long wires of its new buffers (9 on their farther half) and one setup repair buffer; one long wire under 30 ps of setup slack got a BUFx12f driver. On the round's own view no pin is over 100 ps at any corner and setup is +16.5 ps at SS. Its route started at 18:37 UTC; the route, the swap, fill, GDS, the sign-off run and the own checks had no result when this record was written.
 
 Not run yet
 -----------
