@@ -284,6 +284,11 @@ The base's own checks (``flow/own_checks.sh``) on this layout:
 
 All passed (10 min 48 s, beside the next stepping's repair round). So the release's base is signed off: built by the committed flow of 8c34469 from a clean clone on a folder that began empty (in parts, each stage rebuilt where its inputs' content changed), judged by a recorded sign-off run and the own checks.
 
+The base's hand-off views
+-------------------------
+
+``make check-handoff THREADS=3`` from the same clone, 18:50 to 18:54 UTC (4 min 17 s, beside the next stepping's route), wrote the base's views and passed every check: all 13 views present; the LEF abstract (211.410 x 294.300 um, 938 pins), the netlist's 936 port bits, the GDS's top cell and extent, the pin order (936 pins: east 265, north 349, south 38, west 284) against the layout and against the committed ``flow/fmc/fmc_pins.txt``, the 18 scan chains with all 21,966 scan flops, the Liberty at SS, TT and FF (area 62,217.963 um2, supply voltages 0.63, 0.7 and 0.77 V), the SPEF of each corner (108,881 nets as in the netlist, whose one other net, ``scan_mode``, has no cell) and the SDC of each mode.
+
 The next stepping on this base
 ------------------------------
 

@@ -52,7 +52,7 @@ This runs the flow through placement with its own floorplan and scan-target chec
 
 `make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h, most of it in three detailed routes: on the release run's base, 37 minutes to the global routes, 2 h 14 min for the first route (twelve threads, peak 32.5 GB), 6 minutes for the closing round, 2 h 28 min for the second route (peak 33.8 GB), 3 minutes for the swap, 4 minutes of fill and GDS, 49 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The release run is `make signoff SIGNOFF_FLAGS=--record`, which writes the runs' figures to `runs/signoff.csv`. The sign-off command's release bars (`--release`, under which nothing may be open) compare a run's figures with that record, so they do not go together with `--record` (the command stops at once: "CI and releases compare figures with the record; write it in a run of your own") and apply in a run of their own after it, `make signoff SIGNOFF_FLAGS=--release`.
 
-`make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth, fifth and sixth ECO runs' databases it passed every check (5 min 59 s, 4 min 1 s and 4 min 11 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
+`make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the release run's base `make check-handoff` (three threads, beside the next stepping's route) took 4 min 17 s and passed every check; on the earlier base's closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth, fifth and sixth ECO runs' databases it passed every check (5 min 59 s, 4 min 1 s and 4 min 11 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
 ## Layout of the repository
 
