@@ -88,7 +88,7 @@ A case stays open until the test or run that covers it has passed. Bench runs ar
      - medium
      - The base repairs ``shift`` hold to 10 ps of uncertainty, and the SRAM clock offset is at least 40 ps at FF.
      - CTS report of the SRAM clock offset at SS and FF, and a timing run of the base layout at 10 ps of hold uncertainty
-     - open: on the closing-round base (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"), at 10 ps of hold uncertainty no endpoint misses hold in ``func`` at SS or FF and 18 scan links miss in ``shift`` at FF (worst -3.4 ps), and 383 data nets exceed 100 ps at SS (16 at FF). On the ECO run (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), the repair round added 175 cells (0.16%) and moved 62 (0.06%) of 106,072, against 3% and 2%, and the ECO's sign-off passed hold at 10 ps in both modes at every corner; the ECO stays open on transition (143 pins over 100 ps at SS), whose cause is in the repair round, not in the hold budget that this case is about. On the second ECO run (run record "Next stepping ECO, second run: a 90 ps repair target and repeaters on the new buffers' long wires") the round added 457 cells (0.43%) and moved 97 (0.09%), hold passed at 10 ps everywhere again (+5.5 ps at FF), and transition (71 pins at SS) and one setup endpoint (-24.1 ps at SS) stayed open. On the third ECO run (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters") the round added 2,043 cells (1.93%) and moved 281 (0.26%), still inside 3% and 2%, hold passed at 10 ps everywhere (+4.4 ps at FF), and transition (5 pins at SS), four setup endpoints (-17.8 ps at SS) and 21 nets that its route left without a wire stayed open. On the fourth ECO run (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") the same round added 2,043 cells (1.93%) and moved 281 (0.26%), no net was left open, hold passed at 10 ps everywhere (+3.2 ps at FF), and transition (6 pins at SS) and the four setup endpoints (-16.2 ps at SS) stayed open. On the fifth ECO run (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap") the round added 2,052 cells (1.93%) and moved 283 (0.27%), hold passed at 10 ps everywhere (+3.8 ps at FF), setup passed (+6.1 ps at SS), and one pin over 100 ps at SS stayed open. On the sixth ECO run (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers") the round added 2,054 cells (1.94%) and moved 283 (0.27%), and the next stepping's sign-off ended SIGNOFF PASS with hold +5.2 ps at FF at 10 ps of uncertainty in both modes. The case stays open only in that no single clean ``make signoff`` has built both revisions
+     - open: on the closing-round base (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"), at 10 ps of hold uncertainty no endpoint misses hold in ``func`` at SS or FF and 18 scan links miss in ``shift`` at FF (worst -3.4 ps), and 383 data nets exceed 100 ps at SS (16 at FF). On the ECO run (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"), the repair round added 175 cells (0.16%) and moved 62 (0.06%) of 106,072, against 3% and 2%, and the ECO's sign-off passed hold at 10 ps in both modes at every corner; the ECO stays open on transition (143 pins over 100 ps at SS), whose cause is in the repair round, not in the hold budget that this case is about. On the second ECO run (run record "Next stepping ECO, second run: a 90 ps repair target and repeaters on the new buffers' long wires") the round added 457 cells (0.43%) and moved 97 (0.09%), hold passed at 10 ps everywhere again (+5.5 ps at FF), and transition (71 pins at SS) and one setup endpoint (-24.1 ps at SS) stayed open. On the third ECO run (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters") the round added 2,043 cells (1.93%) and moved 281 (0.26%), still inside 3% and 2%, hold passed at 10 ps everywhere (+4.4 ps at FF), and transition (5 pins at SS), four setup endpoints (-17.8 ps at SS) and 21 nets that its route left without a wire stayed open. On the fourth ECO run (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops") the same round added 2,043 cells (1.93%) and moved 281 (0.26%), no net was left open, hold passed at 10 ps everywhere (+3.2 ps at FF), and transition (6 pins at SS) and the four setup endpoints (-16.2 ps at SS) stayed open. On the fifth ECO run (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap") the round added 2,052 cells (1.93%) and moved 283 (0.27%), hold passed at 10 ps everywhere (+3.8 ps at FF), setup passed (+6.1 ps at SS), and one pin over 100 ps at SS stayed open. On the sixth ECO run (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers") the round added 2,054 cells (1.94%) and moved 283 (0.27%), and the next stepping's sign-off ended SIGNOFF PASS with hold +5.2 ps at FF at 10 ps of uncertainty in both modes. On the release run's base (run record "Release run: both revisions from a clean clone with an empty build folder", flow of commit 8c34469, signed off), the next stepping's repair round read no endpoint under 10 ps of hold uncertainty in either mode at SS, TT or FF on the base's extracted wires, and 2,049 pins over 100 ps at SS (126 at TT, 107 at FF); it added 2,086 cells (1.96%) and moved 299 (0.28%) of 106,491, and its route and sign-off had no result at this commit. The case stays open only in that no single clean ``make signoff`` has built both revisions
    * - S1
      - After one unit's management reset, the next packet can configure the wrong unit, because the node passes a whole packet unparsed. If unit 2 leaves reset between packets, the next write for unit 2 arrives with hop count 0, passes unparsed, and unit 3 takes it as its own.
      - high
