@@ -117,6 +117,15 @@ module async_fifo #(
     end
   end
 
+  // The writer checks its room against write_free, so an entry is never
+  // written while the reader may still hold it
+  always_ff @(posedge write_clk) begin
+    if (!write_rst && write_valid) begin
+      assert (POINTER_WIDTH'(write_base - read_pointer_seen) < POINTER_WIDTH'(DEPTH))
+        else $error("write into a full FIFO");
+    end
+  end
+
   // Read stage
   sync_2ff #(
     .WIDTH (POINTER_WIDTH)

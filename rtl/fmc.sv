@@ -502,6 +502,7 @@ module fmc #(
   ) u_cfg (
     .clk                   (clk),
     .rst                   (rst),
+    .core_fifo_rst         (core_fifo_rst),
     .command_valid         (command_valid),
     .command_data          (command_data),
     .command_ready         (command_ready),

@@ -8,6 +8,7 @@ module fmc_cfg #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_fifo_rst,
 
   input  logic         command_valid,
   input  logic [84:0]  command_data,
@@ -93,6 +94,7 @@ module fmc_cfg #(
   logic [63:0] table_read_data;
   logic [63:0] read_value;
   logic        read_unmapped;
+  logic        response_dropped;
 
   // Command decode
   assign command_read = command_data[84];
@@ -149,7 +151,7 @@ module fmc_cfg #(
           end
         end
         STATE_RESPOND: begin
-          if (rsp_ready) begin
+          if (rsp_ready || response_dropped) begin
             state <= STATE_IDLE;
           end
         end
@@ -273,7 +275,19 @@ module fmc_cfg #(
     end
   end
 
-  assign rsp_valid = state == STATE_RESPOND;
+  // A management reset empties the response FIFO and returns every read
+  // credit, so a read that it meets on its way gets no response, even when
+  // its table answers after the reset.
+  always_ff @(posedge clk) begin
+    if (rst || (state == STATE_IDLE && !core_fifo_rst)) begin
+      response_dropped <= 1'b0;
+    end
+    else if (core_fifo_rst) begin
+      response_dropped <= 1'b1;
+    end
+  end
+
+  assign rsp_valid = state == STATE_RESPOND && !response_dropped;
   assign rsp_data = {read_value, 12'd0, cfg_address, 15'd0, read_unmapped, cfg_write_data[7:0], 8'h02};
 
 endmodule

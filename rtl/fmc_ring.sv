@@ -105,8 +105,9 @@ module fmc_ring (
   assign header = in_valid && in_first;
   assign addressed = header_broadcast || (header_hops == 8'd0 && !header_taken && !header_refused);
 
-  // A write header also counts its data words against the FIFO room, and a
-  // malformed packet (a write without data, a read with data) is refused.
+  // A write header counts its data words against the FIFO room and a read
+  // needs one entry. A malformed packet (a write without data, a read with
+  // data) is refused.
   assign write_fits = header_command == COMMAND_WRITE
                    && !in_last
                    && header_words != 3'd0
@@ -115,6 +116,7 @@ module fmc_ring (
   assign read_fits = header_command == COMMAND_READ
                   && in_last
                   && header_words == 3'd0
+                  && command_free != 5'd0
                   && credits_used < 3'(READ_CREDITS);
 
   // The command FIFO side is in reset whenever this side sees the core domain

@@ -148,7 +148,6 @@ module fmc_xt (
   logic [7:0]  update_index;
   logic [63:0] update_word;
 
-  assign slot_push = slot_valid & ~record_valid;
   assign update_valid = record_valid | (slot_push & slot_write);
   assign update_write = record_valid ? record_write : slot_write;
   assign update_way = record_valid ? record_way : slot_way;
@@ -156,10 +155,11 @@ module fmc_xt (
   assign update_word = record_valid ? record_word : slot_data;
 
   // Write queue in a ring of four slots. Frame changes come at most every
-  // second cycle, one configuration command is queued at a time and every
-  // second cycle is free, so the ring holds at most three entries. An issued
-  // slot therefore keeps its word for three more cycles, and a lookup takes
-  // a queued word by its slot number.
+  // second cycle, a lookup cycle is followed by a free one, and a
+  // configuration command is queued only behind at most one entry, so the
+  // ring holds at most three entries. A lookup takes a queued word by its
+  // slot number in the cycle after it looks, and no push reaches that slot
+  // before then.
   logic        queue_write [QUEUE_DEPTH];
   logic        queue_config [QUEUE_DEPTH];
   logic        queue_way [QUEUE_DEPTH];
@@ -170,6 +170,12 @@ module fmc_xt (
   logic [1:0]  queue_tail;
   logic        queue_pop;
   logic        queue_push;
+
+  // A configuration command also waits while the queue holds two or more
+  // entries. Frames that change the tracker back to back use every macro
+  // cycle that their lookups leave, so each command queued among them would
+  // stay in the count until they leave a cycle free.
+  assign slot_push = slot_valid & ~record_valid & (queue_count <= 3'd1);
 
   assign queue_tail = queue_head + queue_count[1:0];
   assign queue_pop = (queue_count != 3'd0) & ~lookup_start;
@@ -267,7 +273,7 @@ module fmc_xt (
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (queue_pop & queue_config[queue_head] & ~queue_write[queue_head]) begin
       read_way <= queue_way[queue_head];
     end
     if (read_return) begin

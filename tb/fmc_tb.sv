@@ -1940,6 +1940,10 @@ module fmc_tb;
       default: fail({"unknown test ", test_name});
     endcase
     run_helper(JOB_COUNTERS, 0);
+    foreach (response_queue[i])
+      if (!response_queue[i].optional)
+        fail($sformatf("read of 0x%05h (tag %0d) taken at mgmt cycle %0d was never answered",
+                       response_queue[i].address, response_queue[i].tag, response_queue[i].taken_mgmt));
     finished = 1;
     $display("checked %0d verdicts, %0d capture records, %0d mirrored frames, %0d tracker events, %0d read responses",
              checked_verdicts, checked_records, checked_mirrored, checked_events, checked_responses);

@@ -430,6 +430,39 @@
                      packet.header_mgmt, mgmt_rise, packet.state.name()));
   endfunction
 
+  // Four reads of one policer level each wait for their bucket's refill slot, so the decoder stays busy for
+  // about four refill turns and several of the reset delays end the reset while a read still waits. Its
+  // response must be dropped, because the reset has already returned its credit.
+  task automatic slow_reads_at_reset();
+    for (int delay = 0; delay < 50; delay += 2) begin
+      ring_packet slow [$];
+      ring_packet after [$];
+      for (int i = 0; i < 4; i++) begin
+        ring_packet packet = read_packet(BASE_POLICER + 20'd35);
+        slow.push_back(packet);
+        send_packet(packet);
+      end
+      foreach (slow[i])
+        wait_packet(slow[i]);
+      wait_mgmt(delay);
+      start_mgmt_reset();
+      wait (mgmt_hold == 0);
+      wait_mgmt_ready();
+
+      // Every credit takes a read again
+      for (int i = 0; i < 4; i++) begin
+        ring_packet packet = read_packet(i == 0 ? ADDR_ID : BASE_ACTION + 20'(i));
+        packet.expect_outcome = OUTCOME_TAKE;
+        after.push_back(packet);
+        send_packet(packet);
+      end
+      foreach (after[i]) begin
+        wait_packet(after[i]);
+        wait_response(after[i]);
+      end
+    end
+  endtask
+
   task automatic test_reset_mgmt();
     bit [63:0] old_entries [$];
     run_helper(JOB_SETUP, 4'hF);
@@ -497,6 +530,9 @@
         wait_packet(reads[i]);
       wait_core(random_range(200, 600));
     end
+
+    // Slow reads in the decoder when the reset comes
+    slow_reads_at_reset();
     stop_traffic();
   endtask
 
@@ -794,6 +830,106 @@
     send_frame(frame);
   endtask
 
+  // Tracked flow with indices 0 to 127 cleared, and fixed entries at 128 to 159 for reads that no frame touches
+  bit [23:0] queue_originator;
+  bit [23:0] queue_responder;
+
+  task automatic tracker_queue_setup();
+    bit [63:0] rules [$];
+    rules.push_back(action_word(16'h0, 16'h0, 2'd0, 1'b0, 5'd0, 1'b0, 7'd0, 1'b1));
+    set_actions(36, rules);
+    do begin
+      queue_originator = random_id();
+      queue_responder = random_id();
+    end while (exact_used[2][exact_hash({queue_originator, queue_responder}, 2)]);
+    put_exact(2, {queue_originator, queue_responder}, 36);
+    for (int w = 0; w < 2; w++)
+      for (int i = 0; i < 160; i += 4) begin
+        bit [63:0] words [$];
+        for (int k = 0; k < 4; k++)
+          words.push_back(i < 128 ? 64'h0 :
+                          tracker_word(key_at_index(8'(i + k), random_id(), random_id()), 7'(1 + (i + k + w) % 12)));
+        write(BASE_TRACKER + 20'(256 * w + i), words);
+      end
+    confirm(BASE_TRACKER + 20'd256 + 20'd159);
+    set_control(4'b0100);
+  endtask
+
+  function automatic fmc_frame queue_member(bit [7:0] r_ctl, bit [63:0] key);
+    return exchange_member(r_ctl, key, r_ctl == RCTL_STATUS, 16'h0, 2);
+  endfunction
+
+  // Both ways of every index that the frames may have changed
+  task automatic tracker_readback(bit [7:0] first, bit [7:0] last);
+    bit [19:0] addresses [$];
+    for (int i = first; i <= last; i++)
+      for (int w = 0; w < 2; w++)
+        addresses.push_back(BASE_TRACKER + 20'(256 * w + i));
+    read_many(addresses);
+  endtask
+
+  // Back-to-back inserting commands with four tracker reads sent during the burst
+  task automatic tracker_queue_burst();
+    ring_packet reads [$];
+    fmc_frame last;
+    for (int n = 0; n < 96; n++) begin
+      last = queue_member(RCTL_COMMAND, key_at_index(8'(random_range(0, 63)), queue_originator, queue_responder));
+      send_now(last, 0);
+    end
+    wait_core(40);
+    for (int i = 0; i < 4; i++) begin
+      ring_packet packet = read_packet(BASE_TRACKER + 20'(256 * (i % 2) + 128 + random_range(0, 31)));
+      reads.push_back(packet);
+      send_packet(packet);
+    end
+    foreach (reads[i]) begin
+      wait_packet(reads[i]);
+      wait_response(reads[i]);
+    end
+    wait_tap_idle();
+    foreach (reads[i])
+      if (reads[i].header_core + 60 > last.sof_cycle)
+        fail($sformatf("tracker read %0d taken at cycle %0d, too close to the end of the burst at %0d", i,
+                       reads[i].header_core, last.sof_cycle));
+    tracker_readback(8'd0, 8'd63);
+  endtask
+
+  // Frames four or five cycles apart leave the tracker memory two free cycles in a row, often right after a read
+  task automatic tracker_read_way();
+    bit [63:0] live [$];
+    bit [19:0] addresses [$];
+    bit reads_done = 0;
+    for (int i = 0; i < 32; i++)
+      addresses.push_back(BASE_TRACKER + 20'(256 * (i % 2) + 128 + random_range(0, 31)));
+    fork
+      begin
+        foreach (addresses[i]) begin
+          wait_core(random_range(0, 9));
+          read_check_now(addresses[i]);
+        end
+        reads_done = 1;
+      end
+      while (!reads_done) begin
+        fmc_frame frame;
+        if (live.size() < 8 || chance(50)) begin
+          live.push_back(key_at_index(8'(random_range(64, 71)), queue_originator, queue_responder));
+          frame = queue_member(RCTL_COMMAND, live[$]);
+        end
+        else begin
+          int e = random_range(0, live.size() - 1);
+          frame = queue_member(RCTL_STATUS, live[e]);
+          live.delete(e);
+        end
+        frame.gap_before = chance(75) ? 2 : 3;
+        while (tap_queue.size() >= 2)
+          wait_core(1);
+        send_frame(frame);
+      end
+    join
+    wait_tap_idle();
+    tracker_readback(8'd64, 8'd71);
+  endtask
+
   task automatic test_tracker();
     bit [63:0] rules [$];
     bit [23:0] initiator = 24'h010203;
@@ -943,6 +1079,10 @@
     wait_core(1100);
     tracker_age_sweep();
     write_one(ADDR_AGE_PERIOD, 64'd0);
+
+    // Tracker reads among inserts and deletes
+    tracker_queue_setup();
+    tracker_read_way();
   endtask
 
   // Way 0 emptied and way 1 aged but live: a command fills way 0, and the next command two cycles later
@@ -1175,6 +1315,11 @@
     end
     wait_core(300);
     stop_traffic();
+    wait_tap_idle();
+
+    // Tracker reads during a burst of inserts
+    tracker_queue_setup();
+    tracker_queue_burst();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1349,6 +1494,70 @@
     wait_tap_idle();
   endtask
 
+  // Writes to distinct entries behind four slow policer reads. Each refused write is followed by a read of the
+  // entry last written, while a credit is free.
+  task automatic command_fifo_full();
+    ring_packet writes [$];
+    ring_packet reads [$];
+    bit [19:0] addresses [$];
+    int refusals = 0;
+    wait_mgmt(50);
+    ring_gap_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      ring_packet packet = read_packet(BASE_POLICER + 20'd35);
+      reads.push_back(packet);
+      send_packet(packet);
+    end
+    for (int i = 0; i < 3; i++) begin
+      bit [63:0] words [$];
+      for (int k = 0; k < 4; k++)
+        words.push_back(wildcard_word(48'(random_long()), 6'h3F, 7'(1 + k)) & ~(64'd1 << 63));
+      writes.push_back(write_packet(BASE_WILDCARD + 20'(4 * i), words));
+    end
+    for (int i = 0; i < 16; i++) begin
+      bit [63:0] words [$];
+      words.push_back(exact_word(48'(random_long()), 7'(1 + i % 12)) & ~(64'd1 << 63));
+      writes.push_back(write_packet(BASE_EXACT + 20'h3F0 + 20'(i), words));
+    end
+    foreach (writes[i])
+      send_packet(writes[i]);
+    while (ring_queue.size() > 0) begin
+      int seen = 0;
+      int outstanding = 0;
+      longint latest = -1;
+      bit [19:0] address = BASE_WILDCARD;
+      @(posedge mgmt_clk);
+      foreach (writes[i]) begin
+        seen += writes[i].attempts;
+        if (writes[i].state == PACKET_TAKEN && writes[i].header_mgmt > latest) begin
+          latest = writes[i].header_mgmt;
+          address = writes[i].address() + 20'(writes[i].word.size() - 2);
+        end
+      end
+      foreach (response_queue[i])
+        outstanding += !response_queue[i].optional;
+      if (seen > refusals && outstanding < 4 && reads.size() < 8) begin
+        ring_packet packet = read_packet(address);
+        reads.push_back(packet);
+        ring_queue.push_front(packet);
+      end
+      refusals = seen;
+    end
+    if (refusals == 0)
+      fail("command FIFO never refused a write");
+    foreach (writes[i])
+      wait_packet(writes[i]);
+    foreach (reads[i]) begin
+      wait_packet(reads[i]);
+      wait_response(reads[i]);
+    end
+    for (int i = 0; i < 12; i++)
+      addresses.push_back(BASE_WILDCARD + 20'(i));
+    for (int i = 0; i < 16; i++)
+      addresses.push_back(BASE_EXACT + 20'h3F0 + 20'(i));
+    read_many(addresses);
+  endtask
+
   task automatic test_ring();
     bit [19:0] unmapped [$] = '{20'h00004, 20'h0000F, 20'h00018, 20'h0FFFF, 20'h10400, 20'h1FFFF, 20'h20200,
                                 20'h2FFFF, 20'h30080, 20'h3FFFF, 20'h40020, 20'h4FFFF, 20'h50040, 20'h5FFFF,
@@ -1494,6 +1703,9 @@
       wait_packet(reads[i]);
     for (int i = 16; i < 28; i++)
       read_check_now(BASE_WILDCARD + 20'(i));
+
+    // Command FIFO full, reads close behind the refusals
+    command_fifo_full();
 
     // A packet cut by the next first word is dropped whole
     words.delete();
