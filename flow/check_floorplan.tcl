@@ -30,7 +30,8 @@ if {$outline ne $frozen || $frozen ne "die 211.410 x 294.300 um, core 207.090 x 
 
 # Utilization at the floorplan
 # Cells and macros of the floorplan database over the core. The frozen outline was sized for the
-# target, so a netlist may fill it less, but not more.
+# target, so a netlist may fill it less, but not more. The target is a whole percent, so 52.5 %
+# and over miss it.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build/floorplan.odb
 set area 0.0
@@ -42,7 +43,7 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $area / $core_area}]
 puts [format "utilization at the floorplan %.1f %%" $utilization]
-if {$utilization > 100 * $target_utilization + 1.5} {
+if {$utilization >= 100 * $target_utilization + 0.5} {
     finding [format "utilization at the floorplan is %.1f %%, over %.0f %%" $utilization [expr {100 * $target_utilization}]]
 }
 set aspect [expr {double([$core dy]) / [$core dx]}]
