@@ -245,6 +245,9 @@ Software must do the following for every event:
 * On an insert from unit A, find the unit B that owns the responder's port. If that is A itself, nothing needs doing. Otherwise read both tracker ways of B at the event's index, and write the entry (valid, the event's rule, OX_ID[15:8], responder and originator) into the way that holds the same key, or else into a free way. The index is the same in every unit, because it is a hash of the key. The way in the event is A's and need not be used in B. Never write one key into both ways.
 * On a delete from either unit, write an all-zero word to the entry of the same key in the other unit.
 * When ``EVENT_DROPS`` of a unit is not 0, events were lost because the drain was held off. Read that unit's tracker again and bring the other units into line with it.
+* After a management reset of a unit, read that unit's tracker again and bring the other units into line with it, because the events that the reset empties from the response and event FIFO, or that arrive while it lasts, are neither sent nor counted.
+
+Where both ways of a unit hold one key, way 0's entry is the one in use unless it has expired. A unit's own inserts can leave a key in way 0 beside an expired copy in way 1.
 
 An entry that software installed ages like any other. A write or a hit sets its age to 0, and with ``AGE_PERIOD`` not 0 it expires after three age steps without a hit. An exchange whose status frame is never seen therefore leaves both units without software's help.
 

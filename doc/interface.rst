@@ -275,7 +275,7 @@ so the 56 bits stored in an entry and its index give back the whole key.
    * - 63
      - valid
 
-Each entry also has a 2-bit age, held in flip-flops and not visible in the word. An insert or a hit sets the age to 0. Every ``AGE_PERIOD * 256`` cycles all ages that are below 3 step up by one, at the end of cycle ``256 * AGE_PERIOD * k - 1`` counted from the first cycle after reset. A frame's tracker lookup and its change take effect at the end of its cycle 6, after an age step in the same cycle. An entry whose age is 3 is expired: it never hits and is free for an insert. With ``AGE_PERIOD`` at 0 nothing ages.
+Each entry also has a 2-bit age, held in flip-flops and not visible in the word. An insert or a hit sets the age to 0. Time is counted in units of 256 cycles from the first cycle after reset. At the end of the last cycle of a unit, once ``AGE_PERIOD`` units have passed since the last step (or since reset), all ages that are below 3 step up by one. With ``AGE_PERIOD`` unchanged since reset the steps therefore fall at the end of cycle ``256 * AGE_PERIOD * k - 1``. After a change, the next step comes at the first unit end at which the new number of units has passed since the last step. The step is decided in cycle 252 of the unit (counting its cycles from 0) from the value that ``AGE_PERIOD`` holds in that cycle, so a value that reaches the register in the last three cycles of a unit is used from the next unit. The units since the last step are counted in 16 bits, so while ``AGE_PERIOD`` is 0 the count wraps every 65,536 units. A frame's tracker lookup and its change take effect at the end of its cycle 6, after an age step in the same cycle. An entry whose age is 3 is expired: it never hits and is free for an insert. With ``AGE_PERIOD`` at 0 nothing ages.
 
 Lookup order
 ~~~~~~~~~~~~
@@ -326,7 +326,7 @@ A command whose exchange key is already in the tracker (valid and unexpired) rep
 
 A status frame that hits deletes the entry after taking its rule.
 
-An insert writes the way that holds the same key. Otherwise it writes the first free or expired way (way 0 first). When both are live it replaces the way with the higher age, or way 0 on a tie. An insert made by an earlier frame and still on its way to the memory counts as a live entry here, and a pending delete leaves its way free. A delete writes an all-zero word. If both ways hold the same key, which only configuration writes can cause, way 0 is used.
+An insert writes the way that holds the same key, unexpired. Otherwise it writes the first free or expired way (way 0 first). When both are live it replaces the way with the higher age, or way 0 on a tie. An insert made by an earlier frame and still on its way to the memory counts as a live entry here, and a pending delete leaves its way free. A delete writes an all-zero word. A key can therefore stand in way 0 and, expired, in way 1, and configuration writes can put one key in both ways. Where both ways hold the same key unexpired, way 0 is used.
 
 Every lookup sees the tracker as left by every frame whose first beat came earlier, including inserts and deletes that have not yet reached the memory. In particular a follower whose first beat is two cycles behind its command's first beat finds the command's entry. Configuration writes to the tracker are ordered as described under configuration hazards.
 
@@ -446,12 +446,12 @@ A data beat is stored as it came from the tap. Bytes beyond the frame in the las
 Mirror egress
 ~~~~~~~~~~~~~
 
-A mirrored frame leaves as the timestamp beat (``mir_sof``) followed by its data beats, with ``mir_eof`` on the last. ``mir_empty`` is the frame's ``tap_empty`` when the frame is whole, and 0 when it was truncated. A beat moves when ``mir_valid`` and ``mir_ready`` are both high. The output holds its beat while ``mir_ready`` is low. Frames leave in tap order.
+A mirrored frame leaves as the timestamp beat (``mir_sof``) followed by its data beats, with ``mir_eof`` on the last. ``mir_empty`` is the frame's ``tap_empty`` when the frame is whole, and 0 when it was truncated. A beat moves when ``mir_valid`` and ``mir_ready`` are both high. The output holds its beat while ``mir_ready`` is low. Frames leave in tap order. Bytes beyond the frame in the last beat are not defined.
 
 Management ring
 ---------------
 
-The ring carries packets of 64-bit words in one direction through the twelve units. A packet starts with a header word (``first``) and ends with ``last``. A one-word packet has both. Every word that enters a unit leaves it exactly two ``mgmt_clk`` cycles later, so the ring never stalls. The unit changes only header words.
+The ring carries packets of 64-bit words in one direction through the twelve units. A packet starts with a header word (``first``) and ends with ``last``. A one-word packet has both. The words of one packet may have idle cycles between them. Every word that enters a unit leaves it exactly two ``mgmt_clk`` cycles later, so the ring never stalls. The unit changes only header words.
 
 .. list-table:: Ring header word
    :header-rows: 1
@@ -490,7 +490,11 @@ Each unit handles a header word as follows:
 * A unicast packet with a count of 0 that is already taken or refused is forwarded unchanged. So a refused packet returns to the master untouched, and the master retries it.
 * A broadcast packet is taken by every unit that can take it, and each of them sets taken. A unit that cannot sets refused. Later units still take a broadcast that is marked refused. The count of a broadcast is not changed.
 
-A unit refuses a packet while its core domain is in reset (and for two to three ``mgmt_clk`` cycles after the end of that reset reaches the management domain), when a write has more data words than the command FIFO has free entries, when a read finds all four read credits in use, and when the packet is malformed. A packet is malformed when its command is not 1 or 2, when a write's count is 0 or above 4 or its header is also its last word, and when a read has a nonzero count or its header is not its last word. A taken write whose number of data words differs from its count is dropped whole.
+A unit refuses a packet while its core domain is in reset, when a write has more data words than the command FIFO has free entries, when a read finds all four read credits in use or no free entry in the command FIFO, and when the packet is malformed. A packet is malformed when its command is not 1 or 2, when a write's count is 0 or above 4 or its header is also its last word, and when a read has a nonzero count or its header is not its last word. A taken write whose number of data words differs from its count is dropped whole.
+
+The node sees the core reset through a two-flop synchronizer on ``mgmt_clk``. Counted from the first rising edge of ``mgmt_clk`` after the core domain leaves reset, a header for this unit that is sampled at that edge is refused, one sampled at the second edge may be taken or refused, and from the third edge on the core reset no longer refuses. The start lags in the same way, so after the core domain enters reset a header sampled at the first ``mgmt_clk`` edge can still be taken, one at the second may be, and one at the third or later is refused. A packet taken in that time is lost with the command FIFO.
+
+The command FIFO holds 16 entries, one for each data word of a write and one for each read. An entry is freed when its command moves to the FIFO's output register in the core domain, which holds one more command while the sequencer executes another, and the node sees this through a synchronizer. A write or a read that arrives while earlier commands wait can therefore be refused for room, and whether one that meets exactly enough room is taken is free.
 
 After ``mgmt_rst_n`` the unit forwards words without parsing them until it sees a word with ``ring_in_first``. If a new first word arrives before the last word of a packet that it is taking, the cut packet is dropped whole, and none of its writes is made. A write packet's words are held until its last word has arrived, and only then passed to the core domain.
 
@@ -550,7 +554,7 @@ A capture record is sent beat by beat, the low 128 bits of each beat first, so a
 
 An abort transfer has ``drn_tlast`` high, ``drn_tkeep`` at 0 and 0xFF in bits 7:0. It closes a capture packet that a core domain reset has cut.
 
-Read responses and tracker events share one 16-entry FIFO from the core domain. An event is written only while at least five entries are free, so the four credited responses always find room. An event that finds no room is dropped and counted in ``EVENT_DROPS``. The writer sees the reader's progress through a synchronizer, so whether an event that meets exactly five free entries is kept is free. Capture records pass through an 8-entry drain FIFO of 128-bit transfers.
+Read responses and tracker events share one 16-entry FIFO from the core domain. Two more transfers wait between it and the port, in the FIFO's read stage and the output register, so with the drain held off a unit holds up to 18, at most 14 of them events. An event is written only while at least five entries are free, so the four credited responses always find room. An event that finds no room is dropped and counted in ``EVENT_DROPS``. The writer sees the reader's progress through a synchronizer, so whether an event that meets exactly five free entries is kept is free. Capture records pass through an 8-entry drain FIFO of 128-bit transfers.
 
 Registers
 ---------
@@ -642,7 +646,54 @@ Counters are 32 bits, wrap, and read as the low half of the word. RC means read,
 Configuration hazards
 ---------------------
 
-Configuration commands are executed in the order they were taken, one at a time. A policer read can take up to 32 cycles, because it waits for the refill to pass its bucket. Where a command meets the traffic on one entry, the outcome is as follows.
+Configuration commands are executed in the order they were taken, one at a time, and each data word of a write is a command of its own. A command is executed when the configuration sequencer has finished it. By then a write's register or table entry holds the new value, and a read's response has entered the response and event FIFO. Each command is counted from its cycle 0, in which the sequencer starts it. Cycle 0 ends at the fourth or fifth rising edge of ``clk`` after the ``mgmt_clk`` edge that follows the sampling of the last word of the command's packet, or it is the cycle after the one in which the command before it was executed, whichever is later. The command is then executed at the end of the cycle given below.
+
+.. list-table:: Execution of configuration commands
+   :header-rows: 1
+
+   * - Command
+     - Executed at the end of cycle
+     - Waits for
+   * - register write, or a write to an unmapped address
+     - 0
+     -
+   * - register read, or a read of an unmapped address
+     - 1 or 2
+     - a cycle without a tracker event, kept or dropped
+   * - exact-match write
+     - 4 or 5
+     - a memory cycle that no lookup owns (a lookup owns its frame's cycle 2)
+   * - exact-match read
+     - 6 or 7
+     - as an exact-match write, then as a register read
+   * - action write
+     - 4 to 6
+     - a memory cycle without a frame's read (a command reads in its cycle 4, another frame in its cycle 5)
+   * - action read
+     - 6 to 8
+     - as an action write, then as a register read
+   * - wildcard write
+     - 3 or 4
+     - the end of a cycle that is not a frame's cycle 2
+   * - wildcard read
+     - 4 or 5
+     - as a register read
+   * - policer write
+     - 3 to 5
+     - a cycle other than the two before its bucket's refill
+   * - policer read
+     - 4 to 36
+     - the cycle before its bucket's refill, then as a register read
+   * - tracker write
+     - ``q + 3`` to ``q + 5``
+     - room in the tracker's write queue, which it enters in cycle ``q``
+   * - tracker read
+     - ``q + 5`` to ``q + 7``
+     - as a tracker write, then as a register read
+
+A tracker command is issued when it enters the tracker's write queue. It enters in its own cycle 2 or later, in the first cycle that is not cycle 6 of a frame that inserts, deletes or hits in the tracker and in which at most one entry waits in the queue. The queue takes each insert and delete in its frame's cycle 6 and passes one entry to the memory in every cycle that no lookup owns. While frames that insert or delete come back to back (first beats every second cycle), the queue therefore drains no faster than it fills. One tracker command can enter at once, and the next waits until the run leaves a lookup slot without an insert or delete (a frame that neither inserts nor deletes, or a gap in the first beats). Without traffic ``q`` is 2.
+
+Where a command meets the traffic on one entry, the outcome is as follows.
 
 * A write to an exact-match, tracker or action entry is seen by a lookup that reads that memory after the write was issued, and not by one that read it earlier. Writes wait in a short queue in front of each memory for a cycle that no lookup owns, and a lookup of the same address takes the queued data. A lookup therefore sees either the whole old entry or the whole new one, never a mix. Which one, for a write issued while the frame is in the pipeline, is free.
 * A write to a wildcard entry or to policer settings is likewise seen whole or not at all by each frame.
@@ -676,7 +727,7 @@ Core reset alone
 
 While ``rst_n`` is low, the tap is ignored, ``vrd_valid`` and ``mir_valid`` are low, and the exact-match and tracker memories are swept so that every entry is invalid. All core control registers, the wildcard table, the policers, the counters, the capture ring and the mirror buffer are cleared. Data registers that a valid flag qualifies (beat data in the pipeline, ``vrd_data``, ``mir_data`` and ``drn_tdata``) are not reset, so those outputs are undefined until their flag first rises. A frame in the pipeline is lost without a verdict. A mirrored frame that was leaving the egress ends without ``mir_eof``, and the receiver must take the next ``mir_sof`` as the start of a new frame. The ring node refuses packets addressed to this unit, commands waiting in the command FIFO are lost, and an open capture packet on the drain port is closed with an abort transfer.
 
-The core domain leaves reset at the second rising edge of ``clk`` at which ``rst_n`` is high. The first frame that is accepted is one whose ``tap_sof`` is sampled at the third such edge or later.
+The core domain enters reset at the second rising edge of ``clk`` at which ``rst_n`` is low. It leaves reset at the second rising edge of ``clk`` at which ``rst_n`` is high, and the first frame that is accepted is one whose ``tap_sof`` is sampled at the third such edge or later.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
