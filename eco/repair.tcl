@@ -466,6 +466,47 @@ proc legalize {} {
 legalize
 estimated "legalization"
 
+# Long wires after legalization
+# Legalization moves the new buffers, and their wires with them, after the long-wire rule has read
+# them, and the swap stage has no faster twin for a new buffer that is already SLVT. The rule
+# therefore runs again after each legalization, and a new BUFx2 or BUFx3 that drives more than
+# 40 um takes BUFx4. The last legalization is followed by the same pass until it changes nothing.
+proc long_wires_again {label} {
+    global record block base_cells micron db
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $base_cells [$inst getName]]} {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    lassign [repeat_long_wires $base_cells] long split strengthened
+    set stronger [$db findMaster BUFx4_ASAP7_75t_SL]
+    set sized {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]] || ![regexp {^BUFx[23]_} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            set box [$net getTermBBox]
+            if {[$box dx] + [$box dy] <= 40 * $micron} continue
+            $inst swapMaster $stronger
+            lappend sized [$net getName]
+        }
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_cells $name]} continue
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        }
+    }
+    puts $record "long wires of new buffers after $label: [llength $long] with a repeater ([join $long {, }]); $changed cells added or changed; BUFx2 or BUFx3 over 40 um sized to BUFx4: [llength $sized] ([join $sized {, }])"
+    added "repeaters after $label"
+    estimated "repeaters after $label"
+    return $changed
+}
+long_wires_again "the first legalization"
+
 # Setup and hold on the legal places
 # Legalization moves the new cells off the places that the repair gave them, and their wires
 # with them. On a trial of this round the capture write-data paths of banks 0 and 2 read 21.9 to
@@ -480,6 +521,14 @@ repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
 legalize
 estimated "legalization"
+set passes 0
+while {[long_wires_again "legalization [incr passes]"] > 0} {
+    if {$passes == 4} {
+        error "long wires of new buffers still changing after four legalizations"
+    }
+    legalize
+    estimated "legalization"
+}
 
 # Change against the base
 set added 0
