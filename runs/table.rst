@@ -326,3 +326,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations on both routes, after seven iterations each; sign-off routing, DRC and traced LVS pass
      - 17,527
      - 2026-12-28-release
+   * - 2026-12-29
+     - the mended RTL's base (configuration faults), from an empty build folder
+     - closing round; second route running
+     - +20.9 / +157.8 (the closing round's view)
+     - not read
+     - +15.0 ps at FF (the closing round's view)
+     - 0 on the global routes
+     - 0 router violations on the first route, after seven iterations
+     - 16,584 after repair
+     - 2026-12-29-config-faults

@@ -8,11 +8,13 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 Two revisions are delivered: the base, and the next stepping, an ECO on the routed base that signs off at 10 ps of hold uncertainty and 100 ps of data transition.
 
-**Base: signed off.** The release run's base, built by `make final` on a build folder that began empty, in parts from clean clones, where every stage either stood by its stamp or ran again, so that each stage's inputs equal the files of commit 8c34469 (run record "Release run: both revisions from a clean clone with an empty build folder"), ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` from a clean clone of that commit (28 classes passed, none failed, 48 min 36 s), and the project's own checks passed on its layout. The RTL is frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +11.6 ps at SS, hold +8.9 ps at FF), electrical (no pin over 150 ps, worst 138.1 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/release-base.txt`. An earlier base, built by the closing round of commit 51574e6, also ended SIGNOFF PASS (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"; worst paths in `runs/paths/closing-round.txt`); the committed flow no longer builds that layout. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
+**The RTL changed after both revisions were signed off, and neither revision of the present RTL is signed off.** Four faults in the configuration path lost or corrupted commands under legal input: a read taken into a full command FIFO, an overflow of the tracker's write queue under back-to-back tracker changes, a tracker read that returned the other way's word, and a read answered after a management reset had returned its credit. They are mended in the RTL, each with a test of the project's testbench that fails on the RTL before the mends (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). The layouts and figures below are of the RTL before the mends (commit 454ced6). The mended RTL's base is being built by the committed flow on a build folder that began empty: its first detailed route ended with 0 violations and its closing round has run, and at this commit its second route was running. Its sign-off and own checks, and the next stepping on it, have not run. The next stepping's scripts in `eco/` are still those of the present flow, and as they ran on the earlier bases they are those of commit b21bf8e.
 
-**Next stepping: signed off on the earlier base.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the final database of the earlier base (commit 51574e6's closing round) through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
+**Base of the RTL before the mends: signed off.** The release run's base, built by `make final` on a build folder that began empty, in parts from clean clones, where every stage either stood by its stamp or ran again, so that each stage's inputs equal the files of commit 8c34469 (run record "Release run: both revisions from a clean clone with an empty build folder"), ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` from a clean clone of that commit (28 classes passed, none failed, 48 min 36 s), and the project's own checks passed on its layout. Its RTL is that frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +11.6 ps at SS, hold +8.9 ps at FF), electrical (no pin over 150 ps, worst 138.1 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/release-base.txt`. An earlier base, built by the closing round of commit 51574e6, also ended SIGNOFF PASS (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"; worst paths in `runs/paths/closing-round.txt`); the committed flow no longer builds that layout. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
-**Release 1.0 is not made.** Release 1.0 needs both revisions built and signed off by one `make signoff` from a clean checkout. That run takes about 11 h on this machine (three detailed routes), longer than a working session here, in which any stop ends every run, so it is made in parts on one build folder that began empty, each part from a clean clone whose flow files are the same, taking the earlier parts' databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Two bases of that run failed their sign-off on transition alone and led to changes in the committed flow: the closing round now gives a repeater to the long wires of its own new buffers (commit 799dd09) and a buffer halfway along each slow output port wire (commit e5531fd), and the swap stage gives the driver of each net with a pin over 140 ps its SLVT twin (commit 8c34469). The base built with all three is signed off (above). The next stepping on that base, `make eco-signoff SIGNOFF_FLAGS=--record` from the same clone, had started and had no result at this commit, and a run with the sign-off command's release bars (`--release`) has not run. The repair stage's result on the same files differed between the earlier base's run (2026-12-26) and the release run, and what differed between those runs was not found.
+**Next stepping of the RTL before the mends: signed off on the earlier base.** A whole `signoff run signoff/fmc_eco.toml --record` on the sixth ECO run's layout ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", flow of commit 0764f09, in 48 min 42 s). It took the final database of the earlier base (commit 51574e6's closing round) through the ECO's stages (repair round, a whole detailed route to the router's own end, SLVT swap, fill and GDS) and passed every class in `func` and `shift` at SS, TT and FF against 10 ps of hold uncertainty and 100 ps of data transition: slack (setup +3.8 ps at SS on `clk`, from `mir_ready` to the mirror output clock gate's enable; +291.9 ps on `mgmt_clk`; hold +19.9 / +13.2 / +5.2 ps at SS / TT / FF), electrical (no data pin over 100 ps), routing, DRC, the traced LVS, IR, power, equivalence with the base's final netlist, the frozen clock tree, logic, pins and outline, and the goals: 2,054 cells added and 283 moved of the base's 106,072 cells and macros, against 3,182 and 2,121. The own checks and every hand-off view passed on its layout. The five runs before it, each recorded in `runs/`, did not sign off: the first four ended SIGNOFF FAIL (transition from buffers that their rounds timed without wires, 21 nets left without a wire on the third, setup at SS on the second to fourth), and the fifth (flow of commit 431500f) ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire the round left to the route; the sixth run's round gives such a net a repeater. The worst paths of each run's sign-off are in `runs/paths/` (`eco.txt` to `eco-sixth.txt`), and the sixth run's layout is pictured in `doc/images/fmc_eco_routed.png`.
+
+**Release 1.0 is not made.** Release 1.0 needs both revisions built and signed off by one `make signoff` from a clean checkout. That run takes about 11 h on this machine (three detailed routes), longer than a working session here, in which any stop ends every run, so it is made in parts on one build folder that began empty, each part from a clean clone whose flow files are the same, taking the earlier parts' databases by their stamps (run record "Release run: both revisions from a clean clone with an empty build folder"). Two bases of that run failed their sign-off on transition alone and led to changes in the committed flow: the closing round now gives a repeater to the long wires of its own new buffers (commit 799dd09) and a buffer halfway along each slow output port wire (commit e5531fd), and the swap stage gives the driver of each net with a pin over 140 ps its SLVT twin (commit 8c34469). The base built with all three is signed off (above). The next stepping on that base, `make eco-signoff SIGNOFF_FLAGS=--record` from the same clone, was routed in a later working session whose databases and logs did not survive it. Its notes give 17 pins over 100 ps at SS after the route (up to 138.4 ps), the loads of four nets that new buffers of the repair round drove after legalization had moved them, and no sign-off result of it was kept. The ECO round now applies its long-wire rule again after each legalization (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset", section "Next stepping's repair round"). A run with the sign-off command's release bars (`--release`) has not run. The repair stage's result on the same files differed between the earlier base's run (2026-12-26) and the release run, and what differed between those runs was not found.
 
 The design is one flat level, so its flat timing is the sign-off command's own timing, and no separate flat timing run exists.
 
@@ -67,4 +69,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification, the integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and the worst paths of the signed-off runs (`runs/paths/`, written by `flow/worst_paths.py`) |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, a buffer halfway along each output port wire whose transition reads over 112.5 ps, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap to their SLVT twins, which share outline and pins, of the driver of each net with a pin over 140 ps of transition and of the cells on setup paths under 10 ps, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only, setup and hold once more and a second legalization, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the earlier base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, a buffer halfway along each output port wire whose transition reads over 112.5 ps, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap to their SLVT twins, which share outline and pins, of the driver of each net with a pin over 140 ps of transition and of the cells on setup paths under 10 ps, `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only and the long-wire rule again after it, with BUFx4 for a new BUFx2 or BUFx3 over 40 um, setup and hold once more, a second legalization and the same pass after it until it changes nothing, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the earlier base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
