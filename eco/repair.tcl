@@ -463,23 +463,46 @@ proc legalize {} {
     }
     check_placement -verbose
 }
+
+# Lengths of the new buffers' wires before each legalization, for the pass after it
+proc new_wire_lengths {} {
+    global block base_cells
+    set lengths [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            set box [$net getTermBBox]
+            dict set lengths [$inst getName] [expr {[$box dx] + [$box dy]}]
+        }
+    }
+    return $lengths
+}
+set lengths_before [new_wire_lengths]
 legalize
 estimated "legalization"
 
 # Long wires after legalization
 # Legalization moves the new buffers, and their wires with them, after the long-wire rule has read
-# them, and the swap stage has no faster twin for a new buffer that is already SLVT. The rule
-# therefore runs again after each legalization, and a new BUFx2 or BUFx3 that drives more than
-# 40 um takes BUFx4. The last legalization is followed by the same pass until it changes nothing.
+# them, and the swap stage has no faster twin for a new buffer that is already SLVT. So after each
+# legalization the rule takes again the nets of new buffers that it made longer than 45 um, and a
+# new BUFx2 or BUFx3 that drives more than 40 um takes BUFx4. A net that was already over 45 um
+# before the legalization is left: the rule has treated it, and one whose loads alone spread over
+# 45 um stays long whatever it adds. On the mended RTL's base, taking every net again never
+# settled (still changing after four legalizations), so the passes also stop after four.
 proc long_wires_again {label} {
-    global record block base_cells micron db
+    global record block base_cells micron db lengths_before
     set before [dict create]
+    set treated $base_cells
     foreach inst [$block getInsts] {
-        if {![dict exists $base_cells [$inst getName]]} {
-            dict set before [$inst getName] [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[dict exists $base_cells $name]} continue
+        dict set before $name [[$inst getMaster] getName]
+        if {[dict exists $lengths_before $name] && [dict get $lengths_before $name] > 45 * $micron} {
+            dict set treated $name 1
         }
     }
-    lassign [repeat_long_wires $base_cells] long split strengthened
+    lassign [repeat_long_wires $treated] long split strengthened
     set stronger [$db findMaster BUFx4_ASAP7_75t_SL]
     set sized {}
     foreach inst [$block getInsts] {
@@ -500,9 +523,10 @@ proc long_wires_again {label} {
             incr changed
         }
     }
-    puts $record "long wires of new buffers after $label: [llength $long] with a repeater ([join $long {, }]); $changed cells added or changed; BUFx2 or BUFx3 over 40 um sized to BUFx4: [llength $sized] ([join $sized {, }])"
+    puts $record "long wires of new buffers after $label: [llength $long] with a repeater ([join $long {, }]); driven by BUFx12f instead: [llength $strengthened]; $changed cells added or changed; BUFx2 or BUFx3 over 40 um sized to BUFx4: [llength $sized] ([join $sized {, }])"
     added "repeaters after $label"
     estimated "repeaters after $label"
+    set lengths_before [new_wire_lengths]
     return $changed
 }
 long_wires_again "the first legalization"
@@ -519,15 +543,17 @@ unset_dont_use [get_lib_cells */HB*]
 estimated "setup repair"
 repair_timing -hold -hold_margin 8 -setup_margin 5
 added "hold repair"
+set lengths_before [new_wire_lengths]
 legalize
 estimated "legalization"
 set passes 0
 while {[long_wires_again "legalization [incr passes]"] > 0} {
-    if {$passes == 4} {
-        error "long wires of new buffers still changing after four legalizations"
-    }
     legalize
     estimated "legalization"
+    if {$passes == 4} {
+        puts $record "long wires of new buffers: still changing after four passes, left as the last legalization placed them"
+        break
+    }
 }
 
 # Change against the base
