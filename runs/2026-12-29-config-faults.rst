@@ -114,17 +114,92 @@ A clean clone whose RTL, flow and build files equal those of the commit that lan
      - 446 s
      - routed setup +4.5 ps at SS, hold -9.6 ps at FF and 56 pins over the transition limit; after the round setup +20.9 ps, hold +15.0 ps at FF; 9,638 cells added, 23 repeaters on long wires of new buffers, 8 output ports buffered halfway (``vrd_data`` bits)
 
-The second route started at 14:43 UTC and had no result when this record was written. The swap, fill, GDS, the sign-off run and the own checks follow it.
+The rest of the chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - reroute
+     - 11,219 s
+     - 0 violations after seven iterations (32,658, 4,174, 2,373, 54, 7, 7, 0), router time 3 h 6 min, peak 34.8 GB; 994,174 um of wire, 1,133,761 vias. On the flow's extraction setup +0.4 ps at SS on ``clk``, hold +9.4 ps at FF, no pin over 140 ps
+   * - tune
+     - 212 s
+     - 29 cells of 4 endpoints under 10 ps swapped to SLVT, setup +13.2 ps at SS; no transition swap needed
+   * - fill, final
+     - about 3 min, 30 s
+     - ``make final`` ended rc 0 at 17:56 UTC
+
+Sign-off run
+------------
+
+``signoff run signoff/fmc.toml -j 8 --record`` from a clean clone of commit f61bca8 (its flow files equal those of the clone that built the base, and every stage stood by its stamp), 17:56 to 19:00 UTC (1 h 4 min beside the next stepping's repair round and the own checks, peak 18.7 GB):
+
+::
+
+   FAIL  drc          3 of 4 items passed, 984 s
+           fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (78.83, 163.14) in fmc; stock blocks have none
+           note: the deck ran on 132 of the die's 660 windows; --seed draws others
+   FAIL  routing      5 of 6 items passed, 3807 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: net28443 at 78.831 163.143 um
+   SIGNOFF FAIL fmc (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Both failures are one spot. In the final DEF ``net28443`` has M2 segments and VIA23 cuts at x = 78.849 um, y = 163.161 and 163.269 um, beside a VIA23 of ``_021996_`` at (78.849, 162.963) and an M2 segment of ``_009413_`` at y = 163.305 um. The detailed router reported 0 violations at the end of the second route, so the marker comes from a rule that it did not hold there; which shapes make the corner was not read further. Every other class passed, at SS, TT and FF in ``func`` and ``shift``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mended RTL's base
+     - Release run's base (RTL before the mends)
+   * - setup, SS, ``clk`` / ``mgmt_clk``
+     - +13.2 / +151.2 ps
+     - +11.6 / +298.4 ps
+   * - hold, FF / TT / SS
+     - +9.4 / +18.4 / +29.2 ps
+     - +8.9 / +16.2 / +25.7 ps
+   * - worst data transition, SS
+     - 125.9 ps (``place21775/A``)
+     - 138.1 ps
+   * - static IR drop, VDD / VSS
+     - 1.69% / 1.69%
+     - 1.64% / 1.61%
+   * - cell area
+     - 17,531 um2
+     - 17,527 um2
+   * - power estimate
+     - 136.8 mW
+     -
+
+The worst path of each mode, corner, check and clock is in ``runs/paths/mended-base.txt``. The figures that the run wrote to the clone's ``runs/signoff.csv`` are not committed, since the run failed. ``signoff/pending`` lists the marker under ``fmc:routing`` and ``fmc:drc``.
+
+The own checks (``flow/own_checks.sh`` from the same clone, 18:10 UTC, beside the sign-off) all passed: clock transition worst 67.4 ps at SS over 33,520 clock pins; port register skew, farthest -40.7 ps at SS and -30.4 ps at FF on ``clk`` (-11.4 and -12.3 ps on ``mgmt_clk``); SRAM clock offset at least 47.7 ps at FF; SLVT 824 of 106,535 cells (0.8%); hold buffers 21,334 at 8.9% of the cell area; the scan flush and the four-state reset run.
 
 Next stepping's repair round
 ----------------------------
 
-On the release run's base (flow of commit 8c34469) the next stepping was routed in a later working session, whose databases and logs did not survive it. Its notes give 17 pins over 100 ps at SS after the route (up to 138.4 ps), all loads of four nets: one that the round's first legalization had moved 24.5 um from the long-wire rule's repeater (``wire54779``, then driving 59.5 um to two loads), and three driven by new BUFx2 and BUFx3 in SLVT over 42.3 to 44.4 um, under the rule's 45 um. The swap stage has no faster twin for those cells. The round (``eco/repair.tcl``) now runs the long-wire rule again after each legalization, gives a new BUFx2 or BUFx3 that drives more than 40 um a BUFx4, and repeats the pass after its last legalization until it changes nothing, stopping with an error after four passes. The changed round had not run when this record was written; it runs on the mended RTL's base once that base is built.
+On the release run's base (flow of commit 8c34469) the next stepping was routed in a later working session, whose databases and logs did not survive it. Its notes give 17 pins over 100 ps at SS after the route (up to 138.4 ps), all loads of four nets: one that the round's first legalization had moved 24.5 um from the long-wire rule's repeater (``wire54779``, then driving 59.5 um to two loads), and three driven by new BUFx2 and BUFx3 in SLVT over 42.3 to 44.4 um, under the rule's 45 um. The swap stage has no faster twin for those cells. The round (``eco/repair.tcl``) now runs the long-wire rule again after each legalization, gives a new BUFx2 or BUFx3 that drives more than 40 um a BUFx4, and repeats the pass after its last legalization until it changes nothing, stopping with an error after four passes. ``make eco-repair`` on this base (clone of f61bca8, 17:56 UTC) stopped with ``Error: repair.tcl, 531 long wires of new buffers still changing after four legalizations``. Its first pass after the first legalization gave 32 nets a repeater and sized 84 BUFx2 and BUFx3 to BUFx4, and the passes after it kept finding nets: a net whose loads alone spread over 45 um stays long whatever repeater it gets. The round now takes again only the nets that a legalization made longer than 45 um, and stops after four passes (commit f997ea3). From a clean clone of that commit (18:13 to 18:29 UTC, 967 s, beside the sign-off) the round read the base's 106,552 cells and macros (setup +13.2 ps at SS, no hold endpoint under 10 ps of uncertainty, 1,819 pins over 100 ps at SS) and wrote:
+
+::
+
+   long wires of new buffers after the first legalization: 18 with a repeater (...); driven by BUFx12f instead: 1; 103 cells added or changed; BUFx2 or BUFx3 over 40 um sized to BUFx4: 84 (...)
+   long wires of new buffers after legalization 1: 8 with a repeater
+   long wires of new buffers after legalization 2: 3 with a repeater (net53999, net55591, net55593); driven by BUFx12f instead: 2
+   long wires of new buffers after legalization 3: 3 with a repeater (net55593, net53999, net55596)
+   long wires of new buffers after legalization 4: 3 with a repeater (net53999, net55598, net55600)
+   long wires of new buffers: still changing after four passes, left as the last legalization placed them
+   cells added     2156  2.02% of 106552
+   cells moved      259  0.24% of 106552
+   repaired func  ss  hold     0 endpoints, worst   none ps   setup   0 endpoints, worst   25.2 ps   transition    2 pins
+
+So ``net53999`` took a repeater in each of the last three passes, a chain that legalization keeps pulling long, and two pins read over 100 ps at SS on the round's view. The route (``make eco-route``) started at 19:05 UTC and had no result when this record was written.
 
 Not run or open
 ---------------
 
-- The mended RTL's base: second route, swap, fill, GDS, sign-off and own checks (running).
-- The next stepping on that base, its sign-off and own checks, and the changed ECO round.
+- The base's M2 corner-spacing marker on ``net28443``: a scripted repair on the routed database, then the base's sign-off again.
+- The next stepping on that base: its route (running), swap, fill, GDS, sign-off and own checks; the repeater chain on ``net53999`` and the two pins over 100 ps on the round's view.
 - Release 1.0 and a run with the release bars.
 - The bounded proof on ``fmc_xt`` and the directed simulations that found the fourth fault are not part of the project's checks.

@@ -328,11 +328,21 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 2026-12-28-release
    * - 2026-12-29
      - the mended RTL's base (configuration faults), from an empty build folder
-     - closing round; second route running
-     - +20.9 / +157.8 (the closing round's view)
-     - not read
-     - +15.0 ps at FF (the closing round's view)
+     - recorded sign-off run: SIGNOFF FAIL on routing and DRC alone (one M2 corner-spacing marker on net28443)
+     - +13.2 / +151.2
+     - 0
+     - +9.4 ps at FF (sign-off)
      - 0 on the global routes
-     - 0 router violations on the first route, after seven iterations
-     - 16,584 after repair
+     - 0 router violations on both routes, after seven iterations each; sign-off routing and DRC: 1 marker; traced LVS passes
+     - 17,531
+     - 2026-12-29-config-faults
+   * - 2026-12-29
+     - the next stepping's repair round on the mended RTL's base, with the long-wire pass after each legalization (flow of f997ea3)
+     - repair round; route running (the pass of ff6e47a, which took every net again, stopped the round after four legalizations)
+     - +25.2 at SS (the round's view)
+     - 0
+     - no endpoint under 10 ps of uncertainty (the round's view)
+     -
+     - 2 pins over 100 ps at SS on the round's view
+     -
      - 2026-12-29-config-faults

@@ -2,13 +2,13 @@
 
 The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64GFC Fibre Channel switch, and the chip carries twelve of them. It watches every beat of the 256-bit frame tap without stalling it, looks each frame up in an exchange tracker, a 4-way exact-match table and a wildcard table, and returns a 16-bit verdict ten cycles after the frame's first beat. Frames that a rule selects are policed, cut to the rule's length and copied, behind a timestamp beat, into a 32 KB capture ring or onto a 256-bit mirror egress. Configuration arrives as packets on the management ring, and the capture ring drains through a 128-bit AXI4-Stream port. The block is hardened flat in ASAP7 at 1.06 GHz, with 17 SRAM macros.
 
-![Routed FMC, the release run's base, final layout, north up: lookup cluster south-west, capture ring north-east, mirror buffer south-east](doc/images/fmc_routed.png)
+![Routed FMC, the mended RTL's base (not signed off), final layout, north up: lookup cluster south-west, capture ring north-east, mirror buffer south-east](doc/images/fmc_routed.png)
 
 ## Status
 
 Two revisions are delivered: the base, and the next stepping, an ECO on the routed base that signs off at 10 ps of hold uncertainty and 100 ps of data transition.
 
-**The RTL changed after both revisions were signed off, and neither revision of the present RTL is signed off.** Four faults in the configuration path lost or corrupted commands under legal input: a read taken into a full command FIFO, an overflow of the tracker's write queue under back-to-back tracker changes, a tracker read that returned the other way's word, and a read answered after a management reset had returned its credit. They are mended in the RTL, each with a test of the project's testbench that fails on the RTL before the mends (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). The layouts and figures below are of the RTL before the mends (commit 454ced6). The mended RTL's base is being built by the committed flow on a build folder that began empty: its first detailed route ended with 0 violations and its closing round has run, and at this commit its second route was running. Its sign-off and own checks, and the next stepping on it, have not run. The next stepping's scripts in `eco/` are still those of the present flow, and as they ran on the earlier bases they are those of commit b21bf8e.
+**The RTL changed after both revisions were signed off, and neither revision of the present RTL is signed off.** Four faults in the configuration path lost or corrupted commands under legal input: a read taken into a full command FIFO, an overflow of the tracker's write queue under back-to-back tracker changes, a tracker read that returned the other way's word, and a read answered after a management reset had returned its credit. They are mended in the RTL, each with a test of the project's testbench that fails on the RTL before the mends (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). The layouts and figures below are of the RTL before the mends (commit 454ced6). The mended RTL's base is being built by the committed flow on a build folder that began empty: its whole `signoff run signoff/fmc.toml -j 8 --record` from a clean clone ended SIGNOFF FAIL on routing and DRC alone, both for one M2 corner-spacing marker on one net (`net28443` at 78.83, 163.14 um), which the detailed router had not reported. Every other class passed in `func` and `shift` at SS, TT and FF: slack (setup +13.2 ps at SS on `clk`, +151.2 ps on `mgmt_clk`, hold +9.4 ps at FF), electrical (no pin over 150 ps, worst 125.9 ps at SS), the traced LVS, IR (VDD 1.69%, VSS 1.69%), equivalence, the bench, coverage and mutants; and every own check passed on its layout. The marker stands in `signoff/pending` until a scripted repair on the routed database clears it. The next stepping's repair round on this base has run (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552), and at this commit its route was running; its sign-off has not run. The layout picture above is this base's. The next stepping's scripts in `eco/` are still those of the present flow, and as they ran on the earlier bases they are those of commit b21bf8e.
 
 **Base of the RTL before the mends: signed off.** The release run's base, built by `make final` on a build folder that began empty, in parts from clean clones, where every stage either stood by its stamp or ran again, so that each stage's inputs equal the files of commit 8c34469 (run record "Release run: both revisions from a clean clone with an empty build folder"), ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` from a clean clone of that commit (28 classes passed, none failed, 48 min 36 s), and the project's own checks passed on its layout. Its RTL is that frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +11.6 ps at SS, hold +8.9 ps at FF), electrical (no pin over 150 ps, worst 138.1 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/release-base.txt`. An earlier base, built by the closing round of commit 51574e6, also ended SIGNOFF PASS (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"; worst paths in `runs/paths/closing-round.txt`); the committed flow no longer builds that layout. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
@@ -40,7 +40,7 @@ Figures are from sign-off on extracted wires. The base's come from the release r
 | testbench mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | same runs |
 | RTL coverage | 90% lines and branches (from RTL freeze) | 99.4% lines, 98.7% branches | 99.4% lines, 98.7% branches (the same RTL) | same runs |
 
-Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` is empty: neither revision has an open item. What is still open: release 1.0, because the next stepping has not yet been built and judged on the release run's base (its figures above are from the earlier base), and no run with the release bars has run; the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open"), which is also why each ECO reroutes the whole design. The repair stage's result on the same files differed between the earlier base's run and the release run, and what differed between those runs was not found.
+Every figure rests on the fakerams' typical-only timing views, derated by 10%, and is an estimate where a path or the power touches an SRAM. `signoff/pending` lists the mended RTL's base's one M2 corner-spacing marker under routing and DRC; the layouts of the RTL before the mends had no open item. What is still open: the sign-off of both revisions of the mended RTL (the base's marker, and the next stepping, whose route was running); release 1.0, because the next stepping has not yet been built and judged on the release run's base (its figures above are from the earlier base), and no run with the release bars has run; the cause of the marker blow-up when the closing round kept the untouched nets' wires (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route", section "Not run or open"), which is also why each ECO reroutes the whole design. The repair stage's result on the same files differed between the earlier base's run and the release run, and what differed between those runs was not found.
 
 ## Tools
 
