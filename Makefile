@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close reroute tune fill final images \
+.PHONY: synth floorplan pdn place check check-floorplan early ci cts scan repair groute droute close reroute tune recheck fill final images \
 	handoff check-handoff pin-order check-clock-slew check-clock-offset check-cells check-scan check-reset signoff
 
 synth:
@@ -92,8 +92,12 @@ reroute: close
 tune: reroute
 	$(call stage,tune,$(BUILD)/reroute.odb flow/fmc/tune.tcl flow/fmc/tune_apply.tcl flow/fmc/fmc_func.sdc $(SETUP),$(OPENROAD) flow/fmc/tune.tcl && $(OPENROAD) flow/fmc/tune_apply.tcl,$(BUILD)/tune.odb)
 
-fill: tune
-	$(call stage,fill,$(BUILD)/tune.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
+# The router's checker afresh on the swapped database, and a reroute of the nets at its markers
+recheck: tune
+	$(call stage,recheck,$(BUILD)/tune.odb flow/lib/recheck.tcl $(SETUP),env RECHECK_IN=tune RECHECK_OUT=recheck $(OPENROAD) flow/lib/recheck.tcl,$(BUILD)/recheck.odb)
+
+fill: recheck
+	$(call stage,fill,$(BUILD)/recheck.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(addprefix $(ASAP7)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x256.lef)
@@ -180,7 +184,7 @@ ECO_AFTER := $(if $(filter $(BUILD),$(ECO_BASE)),fill)
 # $(call eco_stage,NAME,INPUTS,COMMAND,OUTPUT): the stage macro with its stamp and log in ECO_BUILD
 eco_stage = $(let BUILD,$(ECO_BUILD),$(call stage,$(1),$(2),$(3),$(4)))
 
-.PHONY: eco-repair eco-route eco-tune eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
+.PHONY: eco-repair eco-route eco-tune eco-recheck eco-fill eco eco-signoff eco-check-clock-slew eco-check-clock-offset eco-check-cells \
 	eco-check-scan eco-check-reset eco-handoff eco-check-handoff eco-images
 
 eco-repair: $(ECO_AFTER)
@@ -194,8 +198,11 @@ eco-route: eco-repair
 eco-tune: eco-route
 	$(call eco_stage,tune,$(ECO_BUILD)/route.odb eco/tune.tcl eco/tune_apply.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/tune.tcl && $(ECO_ENV) $(OPENROAD) eco/tune_apply.tcl,$(ECO_BUILD)/tune.odb)
 
-eco-fill: eco-tune
-	$(call eco_stage,fill,$(ECO_BUILD)/tune.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
+eco-recheck: eco-tune
+	$(call eco_stage,recheck,$(ECO_BUILD)/tune.odb flow/lib/recheck.tcl $(SETUP),$(ECO_ENV) RECHECK_IN=tune RECHECK_OUT=recheck $(OPENROAD) flow/lib/recheck.tcl,$(ECO_BUILD)/recheck.odb)
+
+eco-fill: eco-recheck
+	$(call eco_stage,fill,$(ECO_BUILD)/recheck.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)
 
 eco: eco-fill
 	$(call eco_stage,final,$(ECO_BUILD)/final.def flow/split_def_wires.py,python3 flow/split_def_wires.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final_stream.def && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(ECO_BUILD)/fmc.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fmc -rd in_def=$(ECO_BUILD)/final_stream.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_BUILD)/final.gds -rd tech_file=$(ECO_BUILD)/fmc.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_BUILD)/final.gds)

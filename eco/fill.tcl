@@ -4,7 +4,7 @@ source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 set_thread_count $threads
 
-load_stage tune {SS TT FF}
+load_stage recheck {SS TT FF}
 source $platform/setRC.tcl
 set reports $build/reports
 file mkdir $reports

@@ -5,7 +5,7 @@ source flow/lib/platform.tcl
 set_thread_count $threads
 source flow/lib/report.tcl
 
-load_stage tune {SS TT FF}
+load_stage recheck {SS TT FF}
 source $platform/setRC.tcl
 set reports $build/reports
 file mkdir $reports
