@@ -3,12 +3,16 @@
 # The detailed router counts its violations on its own tiles as it routes, and a route that it
 # ends with 0 violations can still hold a marker that its checker finds when it runs afresh on the
 # whole database: the mended RTL's base ended its second route with 0 violations and still had one
-# M2 corner-spacing marker on one net. This stage runs the checker on the whole die; where it
-# finds markers, each one is checked again in a window centred on it (a marker that the window
-# does not show again sat on a tile edge of the whole-die run and is left out, as the checker's
-# documentation says such markers are false), the wires of the signal nets at the markers that
-# stand are destroyed, and the detailed router routes those nets again with every other wire in
-# place. The round repeats up to three times (RECHECK_ROUNDS); a marker still standing after that fails the stage.
+# M2 corner-spacing marker on one net, which the sign-off's routing check found. This stage runs
+# the checker on the whole die. The checker works in tiles of seven global-routing cells and
+# reports false markers on their edges (the sign-off command's documentation says so, and leaves
+# them out): on the base's first route every one of its 1,121 markers lay within 52 nm of such an
+# edge, while the second route's real marker lay 0.45 um from the nearest one. So a marker whose
+# box comes within 60 nm (edge_band) of a tile edge is left out and counted by type; a real marker that
+# close to an edge is left out as well, and only the sign-off's own check would then show it.
+# The wires of the signal nets at the markers that stand are destroyed, and the detailed router
+# routes those nets again with every other wire in place. The round repeats up to three times
+# (RECHECK_ROUNDS); a marker still standing after that fails the stage.
 #
 # Used by both revisions, after the swap stage and before fill (the swap changes masters only):
 #   RECHECK_IN   stage name of the database read, in $build
@@ -33,8 +37,11 @@ set record [open $build/recheck.txt w]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $droute_threads
 
-# Half the side of the window in which a marker is checked again, in um
-set window 5.0
+# A marker within this distance of a checker tile's edge is taken as the checker's own, in um
+set edge_band 0.06
+# The checker's tile, in global-routing cells
+set tile_cells 7
+
 # Rounds of rerouting; RECHECK_ROUNDS=0 only checks, and fails on any standing marker
 set max_rounds [expr {[info exists ::env(RECHECK_ROUNDS)] ? $::env(RECHECK_ROUNDS) : 3}]
 
@@ -90,39 +97,128 @@ proc marker_text {marker} {
         [expr {[llength $nets] ? [join $nets {, }] : "none"}]]
 }
 
-# The whole die, then a window around each marker; returns the markers that the window shows again.
+# Tile edges of the checker, in um: every seventh line of the global-routing grid, and the die's
+# far edges
+set die [$block getDieArea]
+set grid [$block getGCellGrid]
+set tile_edges {}
+foreach {axis lines far} [list x [$grid getGridX] [$die xMax] y [$grid getGridY] [$die yMax]] {
+    if {![llength $lines]} {
+        error "recheck.tcl: the database has no global-routing grid"
+    }
+    set edges {}
+    for {set index 0} {$index < [llength $lines]} {incr index $tile_cells} {
+        lappend edges [expr {[lindex $lines $index] / double($dbu)}]
+    }
+    lappend edges [expr {$far / double($dbu)}]
+    dict set tile_edges $axis $edges
+}
+
+# Distance in um from the span [low, high] to the nearest edge of the list (0 if it holds one)
+proc edge_distance {low high edges} {
+    set best 1e9
+    foreach edge $edges {
+        if {$edge >= $low && $edge <= $high} {
+            return 0.0
+        }
+        set best [expr {min($best, abs($edge - $low), abs($edge - $high))}]
+    }
+    return $best
+}
+
+# The whole die; returns the markers that stand, and counts those left out on tile edges
 proc standing_markers {name} {
-    global reports window dbu record
+    global reports record tile_edges edge_band
     set file $reports/recheck_$name.rpt
     drt::check_drc -output_file $file
     set markers [read_markers $file]
-    puts $record "$name: whole die: [llength $markers] markers"
     set standing {}
-    set index 0
+    set edge_counts [dict create]
     foreach marker $markers {
         lassign $marker type layer x1 y1 x2 y2
-        set cx [expr {($x1 + $x2) / 2.0}]
-        set cy [expr {($y1 + $y2) / 2.0}]
-        set box [list [expr {round(($cx - $window) * $dbu)}] [expr {round(($cy - $window) * $dbu)}] \
-                     [expr {round(($cx + $window) * $dbu)}] [expr {round(($cy + $window) * $dbu)}]]
-        set window_file $reports/recheck_${name}_$index.rpt
-        drt::check_drc -output_file $window_file -box $box
-        set again 0
-        foreach other [read_markers $window_file] {
-            if {[lrange $other 0 1] eq [lrange $marker 0 1]
-                && abs([lindex $other 2] - $x1) < 1e-3 && abs([lindex $other 3] - $y1) < 1e-3
-                && abs([lindex $other 4] - $x2) < 1e-3 && abs([lindex $other 5] - $y2) < 1e-3} {
-                set again 1
-            }
-        }
-        puts $record "  [expr {$again ? "stands" : "not in its window, left out"}]: [marker_text $marker]"
-        if {$again} {
+        set distance [expr {min([edge_distance $x1 $x2 [dict get $tile_edges x]], \
+                                [edge_distance $y1 $y2 [dict get $tile_edges y]])}]
+        if {$distance <= $edge_band} {
+            dict incr edge_counts "$type on $layer"
+        } else {
             lappend standing $marker
         }
-        incr index
+    }
+    puts $record "$name: whole die: [llength $markers] markers, [expr {[llength $markers] - [llength $standing]}] on checker tile edges (left out), [llength $standing] standing"
+    dict for {kind count} $edge_counts {
+        puts $record "  on tile edges: $count $kind"
+    }
+    foreach marker $standing {
+        puts $record "  stands: [marker_text $marker]"
     }
     flush $record
     return $standing
+}
+
+# The database's net of a name in a report, which leaves out the database's escapes of brackets
+proc find_net {name} {
+    global block
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "recheck.tcl: marker names net $name, which the database does not hold"
+}
+
+# Destroys a net's wire, if it has one, and adds it to the round's list
+proc destroy_net_wire {net} {
+    global nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    if {[$net getName] ni $nets} {
+        lappend nets [$net getName]
+    }
+}
+
+# The detailed route of the round. On a routed database the router can stop with DRT-1231 (a pin
+# without an access point) on a net that the round did not touch; that net's wire is destroyed
+# too and the route runs again, up to five times.
+proc route_again {round} {
+    global reports block record
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/recheck_route$round.rpt \
+                -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error "recheck.tcl: the detailed route of round $round stopped: $message"
+        }
+        foreach {- pin} $pins {
+            set cut [string last / $pin]
+            set inst_name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "recheck.tcl: DRT-1231 names pin $pin, whose instance the database does not hold"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "recheck.tcl: DRT-1231 names pin $pin, which has no net"
+            }
+            destroy_net_wire [$iterm getNet]
+            puts $record "round $round, route $attempt: DRT-1231 on $pin; wires of its net [[$iterm getNet] getName] destroyed too"
+        }
+        flush $record
+    }
+    error "recheck.tcl: the detailed route of round $round stopped on DRT-1231 five times"
 }
 
 set standing [standing_markers round0]
@@ -132,11 +228,9 @@ while {[llength $standing] && $round < $max_rounds} {
     set nets {}
     foreach marker $standing {
         foreach name [lindex $marker 6] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                error "recheck.tcl: marker names net $name, which the database does not hold"
-            }
+            set net [find_net $name]
             if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set name [$net getName]
             if {$name ni $nets} {
                 lappend nets $name
             }
@@ -145,21 +239,18 @@ while {[llength $standing] && $round < $max_rounds} {
     if {![llength $nets]} {
         error "recheck.tcl: [llength $standing] markers stand and name no signal net: [marker_text [lindex $standing 0]]"
     }
-    foreach name $nets {
+    set names $nets
+    set nets {}
+    foreach name $names {
         set net [$block findNet $name]
         if {![llength [$net getGuides]]} {
             error "recheck.tcl: net $name has no route guide, so the router would leave it open"
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+        destroy_net_wire $net
     }
     puts $record "round $round: wires of [llength $nets] nets destroyed: [join $nets {, }]"
     flush $record
-    detailed_route \
-        -output_drc $reports/recheck_route$round.rpt \
-        -verbose 1
+    route_again $round
     set open {}
     foreach name $nets {
         if {[[$block findNet $name] getWire] eq "NULL"} {
