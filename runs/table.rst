@@ -346,3 +346,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 2 pins over 100 ps at SS on the round's view
      -
      - 2026-12-29-config-faults
+   * - 2026-12-29
+     - the mended RTL's base built again from an empty build folder (flow of dd135d2 to the closing round), and the recheck stage tried on its first route
+     - closing round; second route not run
+     - +21.7 / +155.5 (the round's view)
+     - 0
+     - +15.0 ps at FF (the round's view)
+     - 0 on the global routes
+     - 0 router violations on the first route; the checker afresh: 1,121 markers, all on its tile edges, none standing
+     - not read
+     - 2026-12-29-recheck
