@@ -1,5 +1,5 @@
 Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again
-==========================================================================================
+=============================================================================================
 
 The mended RTL's base ended SIGNOFF FAIL on routing and DRC alone, both for one M2 corner-spacing marker on ``net28443`` at (78.83, 163.14) um, which the detailed router had not reported (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset", section "Sign-off run"). The plan was a scripted repair of that net on the routed database. The build folder that held that database did not come back in this working session, so the base is built again from an empty folder, and the repair is a stage of the flow that finds and reroutes such markers on whatever layout the route gives, in each revision.
 
