@@ -11,15 +11,8 @@
 # box comes within 60 nm (edge_band) of a tile edge is left out and counted by type; a real marker that
 # close to an edge is left out as well, and only the sign-off's own check would then show it.
 # The wires of the signal nets at the markers that stand are destroyed, and the detailed router
-# routes those nets again while every other routed signal net is held as a special net whose
-# shapes are its own wire's: the router neither rips nor reroutes a special net, and checks the new
-# wires against its shapes. On a routed database with the other nets left as they were, the router
-# at full size ran its first iteration over the whole die, stopped on pins without access points
-# on nets that nobody had touched (DRT-1231), and stood at thousands of violations after 40
-# minutes; with the other nets held, it routes only the nets of the round. After the route every
-# held net gets its own wire back unchanged, and the checker runs again on the whole die. The
-# round repeats up to three times (RECHECK_ROUNDS); a marker still standing after that fails the
-# stage.
+# routes those nets again with every other wire in place. The round repeats up to three times
+# (RECHECK_ROUNDS); a marker still standing after that fails the stage.
 #
 # Used by both revisions, after the swap stage and before fill (the swap changes masters only):
 #   RECHECK_IN   stage name of the database read, in $build
@@ -174,83 +167,58 @@ proc find_net {name} {
     error "recheck.tcl: marker names net $name, which the database does not hold"
 }
 
-# Turns every routed signal net not in the list into a special net that holds its own wire's
-# shapes, each segment as a rectangle and each via at its origin, and detaches the wire; returns
-# {net wire swire} for each net held
-proc hold_nets {keep} {
-    global block
-    set held {}
-    set shapes 0
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getName] in $keep} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    if {$via eq "NULL"} {
-                        error "recheck.tcl: a via of net [$net getName] has neither a technology nor a block via"
-                    }
-                    odb::dbSBox_create $swire $via $x $y NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
+# Destroys a net's wire, if it has one, and adds it to the round's list
+proc destroy_net_wire {net} {
+    global nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    if {[$net getName] ni $nets} {
+        lappend nets [$net getName]
+    }
+}
+
+# The detailed route of the round. On a routed database the router can stop with DRT-1231 (a pin
+# without an access point) on a net that the round did not touch; that net's wire is destroyed
+# too and the route runs again, up to five times.
+proc route_again {round} {
+    global reports block record
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/recheck_route$round.rpt \
+                -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error "recheck.tcl: the detailed route of round $round stopped: $message"
+        }
+        foreach {- pin} $pins {
+            set cut [string last / $pin]
+            set inst_name [string range $pin 0 [expr {$cut - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
             }
+            if {$inst eq "NULL"} {
+                error "recheck.tcl: DRT-1231 names pin $pin, whose instance the database does not hold"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "recheck.tcl: DRT-1231 names pin $pin, which has no net"
+            }
+            destroy_net_wire [$iterm getNet]
+            puts $record "round $round, route $attempt: DRT-1231 on $pin; wires of its net [[$iterm getNet] getName] destroyed too"
         }
-        if {![llength [$swire getWires]]} {
-            error "recheck.tcl: the wire of net [$net getName] gave no shape"
-        }
-        $wire detach
-        $net setSpecial
-        lappend held [list $net $wire $swire]
+        flush $record
     }
-    return [list $held $shapes]
-}
-
-# Gives each held net its own wire back and makes it a regular net again
-proc release_nets {held} {
-    foreach item $held {
-        lassign $item net wire swire
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-        $wire attach $net
-    }
-}
-
-# The detailed route of a round: the round's nets, whose wires are destroyed, with every other
-# routed signal net held
-proc route_round {round nets} {
-    global reports record
-    set start [clock seconds]
-    lassign [hold_nets $nets] held shapes
-    puts $record "round $round: [llength $held] other nets held as special nets ($shapes shapes), in [expr {[clock seconds] - $start}] s"
-    flush $record
-    set start [clock seconds]
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports/recheck_route$round.rpt \
-            -verbose 1
-    } message]
-    release_nets $held
-    if {$failed} {
-        error "recheck.tcl: the detailed route of round $round stopped: $message"
-    }
-    puts $record "round $round: detailed route in [expr {[clock seconds] - $start}] s; held nets given their own wires back"
-    flush $record
+    error "recheck.tcl: the detailed route of round $round stopped on DRT-1231 five times"
 }
 
 set standing [standing_markers round0]
@@ -278,15 +246,11 @@ while {[llength $standing] && $round < $max_rounds} {
         if {![llength [$net getGuides]]} {
             error "recheck.tcl: net $name has no route guide, so the router would leave it open"
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend nets $name
+        destroy_net_wire $net
     }
     puts $record "round $round: wires of [llength $nets] nets destroyed: [join $nets {, }]"
     flush $record
-    route_round $round $nets
+    route_again $round
     set open {}
     foreach name $nets {
         if {[[$block findNet $name] getWire] eq "NULL"} {

@@ -8,7 +8,7 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 
 Two revisions are delivered: the base, and the next stepping, an ECO on the routed base that signs off at 10 ps of hold uncertainty and 100 ps of data transition.
 
-**The RTL changed after both revisions were signed off, and neither revision of the present RTL is signed off.** Four faults in the configuration path lost or corrupted commands under legal input: a read taken into a full command FIFO, an overflow of the tracker's write queue under back-to-back tracker changes, a tracker read that returned the other way's word, and a read answered after a management reset had returned its credit. They are mended in the RTL, each with a test of the project's testbench that fails on the RTL before the mends (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). The layouts and figures below are of the RTL before the mends (commit 454ced6). The mended RTL's first base, built by the committed flow on a build folder that began empty, ended SIGNOFF FAIL in its whole `signoff run signoff/fmc.toml -j 8 --record` from a clean clone on routing and DRC alone, both for one M2 corner-spacing marker on one net (`net28443` at 78.83, 163.14 um), which the detailed router had not reported. Every other class passed in `func` and `shift` at SS, TT and FF: slack (setup +13.2 ps at SS on `clk`, +151.2 ps on `mgmt_clk`, hold +9.4 ps at FF), electrical (no pin over 150 ps, worst 125.9 ps at SS), the traced LVS, IR (VDD 1.69%, VSS 1.69%), equivalence, the bench, coverage and mutants; and every own check passed on its layout. The marker stands in `signoff/pending`. That layout's databases did not survive into the next working session, so they could not be repaired. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill): the router's checker runs afresh on the whole die, the markers on the checker's own tile edges are left out, and the nets at the other markers are routed again while every other routed signal net is held as a special net with its own wire's shapes (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). On the first route of the base built again it found 1,121 markers, all on its tile edges, and none to reroute; its rerouting has cleared a bad input on a small block, but at full size its only trial (a bad input with 7 markers) stopped twice on pins without access points on untouched nets and was stopped unfinished, so the stage is not yet shown to clear a real marker at this size. That trial ran the earlier form of the stage, which left the other nets' wires to the router; the form with held nets cleared the small block's bad input in one round (26 s of routing) and has not run at full size. The base is being built again with it: at this commit the build had reached the closing round, and its second route, recheck, fill, GDS and sign-off had not run. The next stepping's repair round ran on the first base (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552), and it did not get as far as a sign-off. The layout picture above is the first base's. The next stepping's scripts in `eco/` are still those of the present flow, and as they ran on the earlier bases they are those of commit b21bf8e.
+**The RTL changed after both revisions were signed off, and neither revision of the present RTL is signed off.** Four faults in the configuration path lost or corrupted commands under legal input: a read taken into a full command FIFO, an overflow of the tracker's write queue under back-to-back tracker changes, a tracker read that returned the other way's word, and a read answered after a management reset had returned its credit. They are mended in the RTL, each with a test of the project's testbench that fails on the RTL before the mends (run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). The layouts and figures below are of the RTL before the mends (commit 454ced6). The mended RTL's first base, built by the committed flow on a build folder that began empty, ended SIGNOFF FAIL in its whole `signoff run signoff/fmc.toml -j 8 --record` from a clean clone on routing and DRC alone, both for one M2 corner-spacing marker on one net (`net28443` at 78.83, 163.14 um), which the detailed router had not reported. Every other class passed in `func` and `shift` at SS, TT and FF: slack (setup +13.2 ps at SS on `clk`, +151.2 ps on `mgmt_clk`, hold +9.4 ps at FF), electrical (no pin over 150 ps, worst 125.9 ps at SS), the traced LVS, IR (VDD 1.69%, VSS 1.69%), equivalence, the bench, coverage and mutants; and every own check passed on its layout. The marker stands in `signoff/pending`. That layout's databases did not survive into the next working session, so they could not be repaired. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill): the router's checker runs afresh on the whole die, the markers on the checker's own tile edges are left out, and the nets at the other markers are routed again with every other wire in place (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). On the first route of the base built again it found 1,121 markers, all on its tile edges, and none to reroute; its rerouting has cleared a bad input on a small block, but at full size its only trial (a bad input with 7 markers) stopped twice on pins without access points on untouched nets and was stopped unfinished, so the stage is not yet shown to clear a real marker at this size. The base is being built again with it: at this commit the build had reached the closing round, and its second route, recheck, fill, GDS and sign-off had not run. The next stepping's repair round ran on the first base (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552), and it did not get as far as a sign-off. The layout picture above is the first base's. The next stepping's scripts in `eco/` are still those of the present flow, and as they ran on the earlier bases they are those of commit b21bf8e.
 
 **Base of the RTL before the mends: signed off.** The release run's base, built by `make final` on a build folder that began empty, in parts from clean clones, where every stage either stood by its stamp or ran again, so that each stage's inputs equal the files of commit 8c34469 (run record "Release run: both revisions from a clean clone with an empty build folder"), ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` from a clean clone of that commit (28 classes passed, none failed, 48 min 36 s), and the project's own checks passed on its layout. Its RTL is that frozen at commit 454ced6 (run record "Clock gate copies, latency balance and scan order by clock arrival" gives the report lines behind its last change), with a die of 211.410 by 294.300 um (62,218 um2), fixed in the floorplan script. The run passed every class in `func` and `shift` at SS, TT and FF: slack (setup +11.6 ps at SS, hold +8.9 ps at FF), electrical (no pin over 150 ps, worst 138.1 ps), routing, DRC (nothing beyond a stock block's), the traced LVS, IR, power and the rest. The worst setup and hold path of each clock, mode and corner of that run are in `runs/paths/release-base.txt`. An earlier base, built by the closing round of commit 51574e6, also ended SIGNOFF PASS (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"; worst paths in `runs/paths/closing-round.txt`); the committed flow no longer builds that layout. The cell count is 35% above the plan's estimate at synthesis, because the state that the specification fixes (delay line, mirror staging, tracker ages, policers and the asynchronous FIFOs) is built from flops; the plan's "Planned size" section gives the corrected estimate.
 
