@@ -92,9 +92,10 @@ reroute: close
 tune: reroute
 	$(call stage,tune,$(BUILD)/reroute.odb flow/fmc/tune.tcl flow/fmc/tune_apply.tcl flow/fmc/fmc_func.sdc $(SETUP),$(OPENROAD) flow/fmc/tune.tcl && $(OPENROAD) flow/fmc/tune_apply.tcl,$(BUILD)/tune.odb)
 
-# The router's checker afresh on the swapped database, and a reroute of the nets at its markers
+# The router's checker afresh on the swapped database, and a reroute of the nets at its markers,
+# each step in a process of its own (flow/lib/recheck.sh)
 recheck: tune
-	$(call stage,recheck,$(BUILD)/tune.odb flow/lib/recheck.tcl $(SETUP),env RECHECK_IN=tune RECHECK_OUT=recheck $(OPENROAD) flow/lib/recheck.tcl,$(BUILD)/recheck.odb)
+	$(call stage,recheck,$(BUILD)/tune.odb flow/lib/recheck.tcl flow/lib/recheck.sh $(SETUP),env RECHECK_IN=tune RECHECK_OUT=recheck flow/lib/recheck.sh,$(BUILD)/recheck.odb)
 
 fill: recheck
 	$(call stage,fill,$(BUILD)/recheck.odb flow/fmc/fill.tcl flow/fmc/fmc_func.sdc flow/lib/report.tcl $(SETUP),$(OPENROAD) flow/fmc/fill.tcl,$(BUILD)/final.odb)
@@ -199,7 +200,7 @@ eco-tune: eco-route
 	$(call eco_stage,tune,$(ECO_BUILD)/route.odb eco/tune.tcl eco/tune_apply.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/tune.tcl && $(ECO_ENV) $(OPENROAD) eco/tune_apply.tcl,$(ECO_BUILD)/tune.odb)
 
 eco-recheck: eco-tune
-	$(call eco_stage,recheck,$(ECO_BUILD)/tune.odb flow/lib/recheck.tcl $(SETUP),$(ECO_ENV) RECHECK_IN=tune RECHECK_OUT=recheck $(OPENROAD) flow/lib/recheck.tcl,$(ECO_BUILD)/recheck.odb)
+	$(call eco_stage,recheck,$(ECO_BUILD)/tune.odb flow/lib/recheck.tcl flow/lib/recheck.sh $(SETUP),$(ECO_ENV) RECHECK_IN=tune RECHECK_OUT=recheck flow/lib/recheck.sh,$(ECO_BUILD)/recheck.odb)
 
 eco-fill: eco-recheck
 	$(call eco_stage,fill,$(ECO_BUILD)/recheck.odb eco/fill.tcl eco/fmc_eco_func.sdc flow/fmc/fmc_func.sdc $(SETUP),$(ECO_ENV) $(OPENROAD) eco/fill.tcl,$(ECO_BUILD)/final.odb)

@@ -14,28 +14,55 @@
 # routes those nets again with every other wire in place. The round repeats up to three times
 # (RECHECK_ROUNDS); a marker still standing after that fails the stage.
 #
+# Each check and each route runs in an OpenROAD process of its own, driven by flow/lib/recheck.sh,
+# so that the router reads the database afresh: run in the checker's session, it reused the design
+# that the checker had read and carried a failed attempt's markers into the next. On a routed
+# database the router can stop with DRT-1231 (a pin without an access point) on a net that the
+# round did not touch; the route step then destroys that net's wire too, saves the database and
+# leaves the route to a new process, up to five times a round.
+#
 # Used by both revisions, after the swap stage and before fill (the swap changes masters only):
-#   RECHECK_IN   stage name of the database read, in $build
-#   RECHECK_OUT  stage name of the database written, in $build
-#   RECHECK_ROUNDS  rounds of rerouting (3 unless set)
-# The record goes to $build/recheck.txt, the reports to $build/reports/recheck_*.rpt.
+#   RECHECK_IN     stage name of the database read, in $build
+#   RECHECK_OUT    stage name of the database written, in $build
+#   RECHECK_ROUNDS rounds of rerouting (3 unless set)
+#   RECHECK_STEP   check or route, and RECHECK_ROUND, the round (0 for the first check), both set
+#                  by flow/lib/recheck.sh
+# Between steps the database is $build/recheck_work.odb and the round's nets are listed in
+# $build/recheck_nets.txt; each step writes its outcome (clean, route, routed or retry) to
+# $build/recheck.status. The record goes to $build/recheck.txt, the reports to
+# $build/reports/recheck_*.rpt.
 
 source flow/fmc/setup.tcl
 source flow/lib/platform.tcl
 
-foreach name {RECHECK_IN RECHECK_OUT} {
+foreach name {RECHECK_IN RECHECK_OUT RECHECK_STEP RECHECK_ROUND} {
     if {![info exists ::env($name)]} {
         error "recheck.tcl: $name is not set"
     }
 }
-read_db $build/$::env(RECHECK_IN).odb
+set step $::env(RECHECK_STEP)
+set round $::env(RECHECK_ROUND)
+if {$step ni {check route} || ![string is integer -strict $round] || $round < 0
+    || ($step eq "route" && $round == 0)} {
+    error "recheck.tcl: no step $step in round $round"
+}
+file delete $build/recheck.status
+read_db [expr {$step eq "check" && $round == 0 ? "$build/$::env(RECHECK_IN).odb" : "$build/recheck_work.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
-set record [open $build/recheck.txt w]
+set record [open $build/recheck.txt [expr {$step eq "check" && $round == 0 ? "w" : "a"}]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $droute_threads
+
+proc finish {status} {
+    global build record
+    close $record
+    set channel [open $build/recheck.status w]
+    puts $channel $status
+    close $channel
+}
 
 # A marker within this distance of a checker tile's edge is taken as the checker's own, in um
 set edge_band 0.06
@@ -167,38 +194,75 @@ proc find_net {name} {
     error "recheck.tcl: marker names net $name, which the database does not hold"
 }
 
-# Destroys a net's wire, if it has one, and adds it to the round's list
-proc destroy_net_wire {net} {
-    global nets
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    if {[$net getName] ni $nets} {
-        lappend nets [$net getName]
-    }
+# The round's nets, from the list that the check step wrote
+proc round_nets {} {
+    global build
+    return [split [string trim [read [set channel [open $build/recheck_nets.txt]]][close $channel]] \n]
+}
+proc write_round_nets {nets} {
+    global build
+    set channel [open $build/recheck_nets.txt w]
+    puts $channel [join $nets \n]
+    close $channel
 }
 
-# The detailed route of the round. On a routed database the router can stop with DRT-1231 (a pin
-# without an access point) on a net that the round did not touch; that net's wire is destroyed
-# too and the route runs again, up to five times.
-proc route_again {round} {
-    global reports block record
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $reports/recheck_route$round.rpt \
-                -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
+if {$step eq "check"} {
+    set standing [standing_markers round$round]
+    if {![llength $standing]} {
+        puts $record "no marker stands after $round rounds"
+        finish clean
+        puts [read [set file [open $build/recheck.txt]]][close $file]
+        save_stage $::env(RECHECK_OUT)
+    } elseif {$round >= $max_rounds} {
+        puts $record "markers standing after $round rounds: [llength $standing]"
+        close $record
+        error "recheck.tcl: [llength $standing] markers stand after $round rounds; the first: [marker_text [lindex $standing 0]]"
+    } else {
+        set nets {}
+        foreach marker $standing {
+            foreach name [lindex $marker 6] {
+                set net [find_net $name]
+                if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+                set name [$net getName]
+                if {$name ni $nets} {
+                    lappend nets $name
+                }
+            }
         }
+        if {![llength $nets]} {
+            error "recheck.tcl: [llength $standing] markers stand and name no signal net: [marker_text [lindex $standing 0]]"
+        }
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {![llength [$net getGuides]]} {
+                error "recheck.tcl: net $name has no route guide, so the router would leave it open"
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        write_round_nets $nets
+        puts $record "round [expr {$round + 1}]: wires of [llength $nets] nets destroyed: [join $nets {, }]"
+        finish route
+        save_stage recheck_work
+    }
+} else {
+    # Route step: the round's nets, with every other wire in place
+    set nets [round_nets]
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $reports/recheck_route$round.rpt \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
         if {![llength $pins]} {
             error "recheck.tcl: the detailed route of round $round stopped: $message"
         }
+        # The router stopped before it wrote any wire, so the database is the one that it read.
         foreach {- pin} $pins {
             set cut [string last / $pin]
             set inst_name [string range $pin 0 [expr {$cut - 1}]]
@@ -213,61 +277,31 @@ proc route_again {round} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "recheck.tcl: DRT-1231 names pin $pin, which has no net"
             }
-            destroy_net_wire [$iterm getNet]
-            puts $record "round $round, route $attempt: DRT-1231 on $pin; wires of its net [[$iterm getNet] getName] destroyed too"
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            if {[$net getName] ni $nets} {
+                lappend nets [$net getName]
+            }
+            puts $record "round $round: DRT-1231 on $pin; wires of its net [$net getName] destroyed too"
         }
-        flush $record
-    }
-    error "recheck.tcl: the detailed route of round $round stopped on DRT-1231 five times"
-}
-
-set standing [standing_markers round0]
-set round 0
-while {[llength $standing] && $round < $max_rounds} {
-    incr round
-    set nets {}
-    foreach marker $standing {
-        foreach name [lindex $marker 6] {
-            set net [find_net $name]
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-            set name [$net getName]
-            if {$name ni $nets} {
-                lappend nets $name
+        write_round_nets $nets
+        finish retry
+        save_stage recheck_work
+    } else {
+        set open {}
+        foreach name $nets {
+            if {[[$block findNet $name] getWire] eq "NULL"} {
+                lappend open $name
             }
         }
-    }
-    if {![llength $nets]} {
-        error "recheck.tcl: [llength $standing] markers stand and name no signal net: [marker_text [lindex $standing 0]]"
-    }
-    set names $nets
-    set nets {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {![llength [$net getGuides]]} {
-            error "recheck.tcl: net $name has no route guide, so the router would leave it open"
+        if {[llength $open]} {
+            error "recheck.tcl: the router left [llength $open] nets without a wire: [join $open {, }]"
         }
-        destroy_net_wire $net
+        puts $record "round $round: [llength $nets] nets routed again"
+        finish routed
+        save_stage recheck_work
     }
-    puts $record "round $round: wires of [llength $nets] nets destroyed: [join $nets {, }]"
-    flush $record
-    route_again $round
-    set open {}
-    foreach name $nets {
-        if {[[$block findNet $name] getWire] eq "NULL"} {
-            lappend open $name
-        }
-    }
-    if {[llength $open]} {
-        error "recheck.tcl: the router left [llength $open] nets without a wire: [join $open {, }]"
-    }
-    set standing [standing_markers round$round]
 }
-if {[llength $standing]} {
-    puts $record "markers standing after $round rounds: [llength $standing]"
-    close $record
-    error "recheck.tcl: [llength $standing] markers stand after $round rounds; the first: [marker_text [lindex $standing 0]]"
-}
-puts $record "no marker stands after $round rounds"
-close $record
-puts [read [set file [open $build/recheck.txt]]][close $file]
-save_stage $::env(RECHECK_OUT)

@@ -69,4 +69,4 @@ This runs the flow through placement with its own floorplan and scan-target chec
 | `doc/` | the plan, the interface specification, the integration notes and the review table |
 | `runs/` | the table of runs, a record of each run that decided something, and the worst paths of the signed-off runs (`runs/paths/`, written by `flow/worst_paths.py`) |
 
-The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, a buffer halfway along each output port wire whose transition reads over 112.5 ps, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap to their SLVT twins, which share outline and pins, of the driver of each net with a pin over 140 ps of transition and of the cells on setup paths under 10 ps, `recheck` the router's checker afresh on the whole die and a reroute of the nets at its markers, leaving out the markers within 60 nm of the checker's tile edges, which it reports falsely (`flow/lib/recheck.tcl`; it fails if a marker still stands after three rounds), `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only and the long-wire rule again after it, with BUFx4 for a new BUFx2 or BUFx3 over 40 um, setup and hold once more, a second legalization and the same pass after it until it changes nothing, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-recheck` (the base's recheck stage), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the earlier base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
+The build goes to `build/`, and each target (`make place`, `make cts`, `make scan`, `make repair`, `make groute`, `make droute`, `make close`, `make reroute`, `make tune`, `make fill`, `make final`) rebuilds every stage whose inputs changed. `groute` is global routing with transition, setup and hold repair on its routes, `droute` the detailed router run to its own end, `close` the closing round on the routed database (extraction, useful skew at the tap's beat counter, transition, setup and hold repair, repeaters on the long wires of the buffers that its repair added, a buffer halfway along each output port wire whose transition reads over 112.5 ps, setup and hold repair once more, legalization of the new and resized cells only, incremental global route, and removal of every signal wire), `reroute` the second detailed route to the router's own end, `tune` the swap to their SLVT twins, which share outline and pins, of the driver of each net with a pin over 140 ps of transition and of the cells on setup paths under 10 ps, `recheck` the router's checker afresh on the whole die and a reroute of the nets at its markers, leaving out the markers within 60 nm of the checker's tile edges, which it reports falsely (`flow/lib/recheck.tcl`, each check and each route in an OpenROAD process of its own, driven by `flow/lib/recheck.sh`; it fails if a marker still stands after three rounds), `fill` the filler cells and the final database, netlist, DEF and SPEF, and `final` the GDS. The next stepping's stages, in `build/fmc_eco`, are `make eco-repair` (repair round on the base's final database with its extracted wires, and placement estimates of the wires of the nets that it changes: wide nets split, transition, setup and hold repair, repeaters on the slow wires of base drivers and on the long wires of its new buffers, legalization of new and resized cells only and the long-wire rule again after it, with BUFx4 for a new BUFx2 or BUFx3 over 40 um, setup and hold once more, a second legalization and the same pass after it until it changes nothing, a stop on any net without a route guide, removal of every wire), `eco-route` (the detailed route, and a stop on any net left without a wire; both stops are `eco/open_nets.tcl`), `eco-tune` (SLVT swap for setup and transition, registers included where one drives a slow net or starts a setup path that the other swaps leave under 5 ps, with hold read again after each register's swap), `eco-recheck` (the base's recheck stage), `eco-fill` and `eco` (GDS); `make eco-signoff` judges that revision alone, and `make eco-images` draws its layout into `doc/images/fmc_eco_routed.png`. The flow runs on six threads unless `THREADS` says otherwise, and the detailed router on twelve (`droute_threads` in `flow/fmc/setup.tcl`). A stage's result can differ at another thread count, and from the repair stage on a rebuild here differed from the earlier base's run of an earlier session at the same thread counts, though the stage repeated its result within this one (run record "Release run: both revisions from a clean clone with an empty build folder", section "The repair stage's result differs from the recorded base's").
