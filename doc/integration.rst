@@ -3,7 +3,7 @@ FMC integration notes
 
 The chip carries twelve FMC units, one for each group of four ingress ports. Each unit is a hardened block named ``fmc``, 211.410 um wide and 294.300 um tall, with its own tap, verdict, mirror egress, ring and drain ports. This page says what the chip must provide around a unit and what software must do. The ports, packets and registers are defined in the FMC interface specification, and the floorplan, clocking and power grid in the FMC plan.
 
-The block is routed, and the views listed under Hand-off views are built from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"). On that database every class of the sign-off command passes, with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Its first whole sign-off run read SIGNOFF FAIL only because two pending rows that it found passing were still listed; a second whole run on the same layout, with the pending list emptied, ended SIGNOFF PASS. Figures below that name the closure pass come from the database before the closing round. The next stepping's views (section Hand-off views) come from the ECO's database. The sixth ECO run's database is signed off (SIGNOFF PASS, run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", setup +3.8 ps at SS, hold +5.2 ps at FF at 10 ps of uncertainty, no pin over 100 ps); the five runs before it were not (the first failed on transition at the next stepping's 100 ps limit, the second on transition and one setup endpoint, the third on 21 nets that its route left without a wire, the fourth on setup and transition, and the fifth stayed open on one pin at 101.2 ps).
+No layout of the present RTL is signed off. The views listed under Hand-off views, and every figure on this page that names a run, come from layouts of the RTL frozen at commit 454ced6, which has four faults in the configuration path that the present RTL mends: a read taken into a full command FIFO, an overflow of the tracker's write queue, a tracker read that returned the other way's word, and a read answered after a management reset (README, section Status). Views of those layouts are not to be integrated as the present design. The base's views come from the routed database of the closing-round run (run record "Closing round: repair on the routed wires, useful skew at the beat counter, and a second route"), which ended SIGNOFF PASS with setup +14.5 ps at SS, hold +7.0 ps at FF and no pin over the 150 ps transition limit. Figures below that name the closure pass come from the database before the closing round. The next stepping's views come from the sixth ECO run's database, of the same RTL, which ended SIGNOFF PASS (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers", setup +3.8 ps at SS, hold +5.2 ps at FF at 10 ps of uncertainty, no pin over 100 ps). The mends change no port; they add the refusals and waits that the interface specification states under Management ring, Configuration hazards and Management reset alone, which software must follow.
 
 Pins
 ----
