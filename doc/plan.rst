@@ -492,7 +492,7 @@ The outline is a rectangle of about 1.4 to 1, long side north to south, sized fo
 
 The standard-cell area ``A_cells`` of 9,000 um2 was the plan's estimate for about 49,000 cells, until trial synthesis gave the real figure. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and a core of 207.1 by 290.3 um at 51.9%.
 
-The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. The outline was frozen with it, from that synthesis:
+The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. The outline was frozen with it, from that synthesis: The mends of four configuration faults (commit 530f141; README, section Status) changed the RTL after the freeze; they change no port, and the mended RTL synthesizes to 65,734 cells in the same outline.
 
 .. code-block:: text
 
@@ -734,7 +734,7 @@ That budget would be gone at once if the base were left at the minimum. The base
 
 With these, we expect the ECO to add about 1% of instances (about 540). A timing run of the base layout at 10 ps of hold uncertainty counts the endpoints the ECO must fix.
 
-On the signed-off base (106,072 cells and macros, twice the instances assumed above), the ECO run added 175 cells (0.16%) and moved 62 (0.06%), and its sign-off met hold at 10 ps of uncertainty everywhere; the base's 15 ps hold margin before its second route left only 35 endpoints for the ECO's hold repair. Transition is what the ECO has not closed: 143 pins over 100 ps at SS after its route (run record "Next stepping ECO: repair, route, swap and sign-off on the closing-round base"). A second ECO run with a 90 ps repair target and repeaters on the new buffers' long wires added 457 cells (0.43%) and moved 97 (0.09%), halved the transition misses (71 pins at SS) and lost setup at one endpoint (-24.1 ps at SS) through one of its repeaters (run record "Next stepping ECO, second run: a 90 ps repair target and repeaters on the new buffers' long wires"). A third ECO run split the wide nets, repaired to 80 ps and repaired setup after its repeaters: it added 2,043 cells (1.93%) and moved 281 (0.26%), left 5 pins over 100 ps at SS and four setup endpoints at -17.8 to -13.7 ps, and its route left 21 of the split nets without a wire, because its round started the incremental global route after the splits (run record "Next stepping ECO, third run: wide nets split, an 80 ps repair target and setup repair after the repeaters"); the round that followed starts it before them and stops on a net without a guide. A fourth ECO run with that round left no net open, added the same 2,043 cells and moved the same 281, and still missed setup on the same four write-data endpoints (-16.2 ps at SS) with 6 pins over 100 ps at SS (run record "Next stepping ECO, fourth run: the round's incremental global route before the splits, and the open-net stops"): its round had timed the nets that it changed without wires. A fifth ECO run with a round that gives those nets their placement estimate and repairs setup to 25 ps added 2,052 cells (1.93%) and moved 283 (0.27%), met setup (+6.1 ps at SS) and hold at 10 ps (+3.8 ps at FF), and ended SIGNOFF OPEN on one pin at 101.2 ps at SS, the load of a base net whose 77 um wire no swap reaches (run record "Next stepping ECO, fifth run: the round's changed nets with estimated wires, and register twins in the swap"). A sixth ECO run with the committed round, which adds a repeater on such a base net, added 2,054 cells (1.94%) and moved 283 (0.27%), and its sign-off ended SIGNOFF PASS: setup +3.8 ps at SS, hold +5.2 ps at FF at 10 ps of uncertainty, no data pin over 100 ps (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers"). No release has been made: release 1.0 waits for both revisions to be signed off by one ``make signoff`` from a clean checkout. That run is longer than a working session, so it is made in two parts on one build folder that began empty (run record "Release run: both revisions from a clean clone with an empty build folder"); its first part built the base to GDS, on a layout that differs from the recorded base's from the repair stage on, and a sign-off run on that base failed on transition alone, at the loads of three long wires driven by buffers of the base's closing round. The ECO round's rule for the long wires of new buffers now serves the base's closing round too; the base built again from that round failed its recorded sign-off on one output port at 152.0 ps, so the closing round also buffers slow output port wires, and the swap stage gives the driver of each net with a pin over 140 ps its SLVT twin. The base built with these changes (flow of commit 8c34469) ended SIGNOFF PASS in its recorded sign-off run, with setup +11.6 ps at SS, hold +8.9 ps at FF and no pin over 150 ps, and its own checks passed; the next stepping on it has not been signed off yet, so release 1.0 is not made.
+The ECO runs so far were on bases of the RTL of commit 454ced6. On the earlier signed-off base (106,072 cells and macros, twice the instances assumed above), the sixth ECO run, with the committed round, added 2,054 cells (1.94%) and moved 283 (0.27%), and its sign-off ended SIGNOFF PASS: setup +3.8 ps at SS, hold +5.2 ps at FF at 10 ps of uncertainty, no data pin over 100 ps (run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers"). Hold did not bind the ECO: the base's 15 ps hold margin before its second route left only 35 endpoints for the first run's hold repair. Transition at 100 ps, and the setup that the repeaters for it cost, took the five runs before the sixth; each has a record, listed in the table of runs. The next stepping of the present RTL has not been built: its repair round ran once, on the mended RTL's first base (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552), and release 1.0 is not made.
 
 Verification
 ------------
