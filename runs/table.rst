@@ -356,3 +356,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - 0 router violations on the first route; the checker afresh: 1,121 markers, all on its tile edges, none standing
      - not read
      - 2026-12-29-recheck
+   * - 2026-12-30
+     - the mended RTL's base built a third time from an empty build folder, on a new machine (flow of 3b154a0)
+     - first route, not finished
+     - +5.1 / +100.8 (global route)
+     - 0
+     - +10.0 ps at FF (global route)
+     - 0 on the global route
+     - first route not finished: 31,079 violations after its first iteration
+     - 16,584 after repair
+     - 2026-12-30-base-third-build
