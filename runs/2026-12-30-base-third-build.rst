@@ -29,14 +29,14 @@ Stages
      - no overflow, 1,136,868 um of global route; setup +5.1 ps at SS on ``clk``, +100.8 ps on ``mgmt_clk``; hold +10.0 ps at FF (the previous build: +5.1, +100.5 and +10.0 ps)
    * - droute
      - not finished (from 23:55 UTC)
-     - iteration 0: 31,079 violations after 1 h 37 min (18 h 30 min of processor time, peak 29.9 GB; the previous build: 30,697); iteration 1 stood at 30% with 22,941 violations 44 min in (02:37 UTC), 2 h 42 min into the stage, and its peak had reached 30.8 GB; the route was still running when this record was written, and the working session ends it
+     - iteration 0: 31,079 violations after 1 h 37 min (18 h 30 min of processor time, peak 29.9 GB; the previous build: 30,697); iteration 1 stood at 30% with 22,941 violations 44 min in (02:37 UTC), 2 h 42 min into the stage, and its peak had reached 30.8 GB; the route was stopped at 02:38 UTC, since it could not end within the working session, so that the CI run below had the machine
 
 The stages up to repair shared the machine with the CI run below, so their times do not compare with the previous build's. The global route ran alone and took 2,780 s, against 2,082 s beside a CI run in the previous build, and the first route's first iteration alone took 1 h 37 min, against 2 h 24 min for the whole of the previous build's first route, so this machine is slower; why was not looked into.
 
 Not run or open
 ---------------
 
-- The first route did not end in this working session: at the pace above it needs several hours more, and the session had to stop first. A stop ends the run, so the route starts again from the global route's database, which is in the build folder under a stamp that matches the committed files, if that folder comes back.
+- The first route did not end in this working session: at the pace above it needed several hours more than the session had left, and it was stopped (above). A stopped route leaves no database, so the route starts again from the global route's database, which is in the build folder under a stamp that matches the committed files, if that folder comes back.
 - The closing round, the second route, the swap, the recheck stage, fill, GDS, the sign-off and the own checks of this build did not run, so no layout of the mended RTL is signed off, and the recheck stage has still not run on a second route.
 - The next stepping of the mended RTL: not built.
 - On this machine the whole flow of both revisions would take well over the 11 h measured before, in sessions that each end every run; only a build folder that comes back between sessions lets a build get past one detailed route a session.

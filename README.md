@@ -13,7 +13,7 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 - Base: the release run's base (flow of commit 8c34469, run record "Release run: both revisions from a clean clone with an empty build folder") ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` (28 classes passed in `func` and `shift` at SS, TT and FF; 48 min 36 s), and passed the own checks. Its worst paths are in `runs/paths/release-base.txt`.
 - Next stepping: the sixth ECO run (flow of commit 0764f09, run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers") on the earlier base of commit 51574e6's closing round ended SIGNOFF PASS in a whole `signoff run signoff/fmc_eco.toml --record`, with 2,054 cells added (1.94%) and 283 moved (0.27%) of 106,072, and passed the own checks and every hand-off view check. The ECO round and the recheck stage have changed since that run (commits ff6e47a, f997ea3 and f98a7c3), so the committed `eco/` flow is not the one that was signed off. No next stepping was signed off on the release run's base.
 
-**The mended RTL's base: how far it got.** Its first build (flow of commit f61bca8) ended SIGNOFF FAIL in `signoff run signoff/fmc.toml -j 8 --record` on routing and DRC alone, both for one M2 corner-spacing marker on `net28443` at (78.83, 163.14) um that the detailed router had not reported; the 26 other classes and the own checks passed (setup +13.2 ps at SS, hold +9.4 ps at FF, worst data transition 125.9 ps, IR drop 1.69%; run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). `signoff/pending` lists that marker. Its databases were lost before it could be repaired, and the layout picture above is of that build. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill) that runs the router's checker afresh on the whole die and routes again the nets at the markers that it finds away from its own tile edges (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). It has cleared a bad input on the flow's small sample block and has not yet been seen to clear a marker at full size. The second build got into its second route before its working session ended; no later result of it was kept, and its build folder did not come back. The third build, by `make final` on an empty build folder from the flow of commit 3b154a0 (run record "Mended RTL's base built a third time, from an empty build folder on a new machine"), had reached its first detailed route when this working session ended it: the machine of this session is slower, and that route's first iteration alone took 1 h 37 min (31,079 violations), against about 2 h 24 min for the whole route before. Its databases up to the global route (setup +5.1 ps at SS, hold +10.0 ps at FF, no overflow) were left in that session's build folder, which is not part of the repository. Its second route, swap, recheck, fill, GDS, sign-off and own checks have not run.
+**The mended RTL's base: how far it got.** Its first build (flow of commit f61bca8) ended SIGNOFF FAIL in `signoff run signoff/fmc.toml -j 8 --record` on routing and DRC alone, both for one M2 corner-spacing marker on `net28443` at (78.83, 163.14) um that the detailed router had not reported; the 26 other classes and the own checks passed (setup +13.2 ps at SS, hold +9.4 ps at FF, worst data transition 125.9 ps, IR drop 1.69%; run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). `signoff/pending` lists that marker. Its databases were lost before it could be repaired, and the layout picture above is of that build. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill) that runs the router's checker afresh on the whole die and routes again the nets at the markers that it finds away from its own tile edges (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). It has cleared a bad input on the flow's small sample block and has not yet been seen to clear a marker at full size. The second build got into its second route before its working session ended; no later result of it was kept, and its build folder did not come back. The third build, by `make final` on an empty build folder from the flow of commit 3b154a0 (run record "Mended RTL's base built a third time, from an empty build folder on a new machine"), had reached its first detailed route, which was stopped in its second iteration because it could not end within the working session: the machine of this session is slower, and that route's first iteration alone took 1 h 37 min (31,079 violations), against about 2 h 24 min for the whole route before. Its databases up to the global route (setup +5.1 ps at SS, hold +10.0 ps at FF, no overflow) were left in that session's build folder, which is not part of the repository. Its second route, swap, recheck, fill, GDS, sign-off and own checks have not run.
 
 **The mended RTL's next stepping has not been built.** Its repair round ran once, on the first base (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552); its route, sign-off and own checks did not run.
 
