@@ -44,4 +44,4 @@ Not run or open
 CI
 --
 
-``.ci/run`` on a clean clone of commit 789380c, with an empty HOME, beside this build's placement, tree, scan and repair stages: passed in 31 min 27 s (1,887 s).
+``.ci/run`` on a clean clone of commit 789380c, with an empty HOME, beside this build's placement, tree, scan and repair stages: passed in 31 min 27 s (1,887 s). On a clean clone of commit dfb862d, with an empty HOME, on the machine alone: passed in 23 min 46 s (1,426 s).
