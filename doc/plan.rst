@@ -492,7 +492,7 @@ The outline is a rectangle of about 1.4 to 1, long side north to south, sized fo
 
 The standard-cell area ``A_cells`` of 9,000 um2 was the plan's estimate for about 49,000 cells, until trial synthesis gave the real figure. The trial synthesis with ``WC_ENTRIES`` at 20 gave 10,698 um2 of cells, 12,300 um2 once every flop is a scan flop, and a core of 207.1 by 290.3 um at 51.9%.
 
-The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. The outline was frozen with it, from that synthesis: The mends of four configuration faults (commit 530f141; README, section Status) changed the RTL after the freeze; they change no port, and the mended RTL synthesizes to 65,734 cells in the same outline.
+The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths were taken off the spare clock gate and the free-pair adder. The outline was frozen with it, from that synthesis:
 
 .. code-block:: text
 
@@ -502,7 +502,7 @@ The RTL was frozen at commit 454ced6, after the mirror's ``mir_ready`` paths wer
    height    = 1.4 x 207.090 = 289.93 um, up to whole 0.270 um rows = 289.980 um
    die       = core + 2 x 2.16 um margin = 211.410 x 294.300 um (62,218 um2)
 
-The floorplan script takes the core as these fixed numbers (``core_width`` and ``core_height`` in ``flow/fmc/setup.tcl``), so a change of synthesis or repair cannot move the outline, and the CI floorplan check holds the die and core to them. A netlist may fill the frozen core less than 52%, but not more. After the freeze an RTL change needs a reason from a report, a review or a failing test. In the frozen core the macros take 32% and the standard cells 20%, so the cells fill about 30% of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
+The mends of four configuration faults (commit 530f141; README, section Status) changed the RTL after the freeze; they change no port, and the mended RTL synthesizes to 65,734 cells in the same outline. The floorplan script takes the core as these fixed numbers (``core_width`` and ``core_height`` in ``flow/fmc/setup.tcl``), so a change of synthesis or repair cannot move the outline, and the CI floorplan check holds the die and core to them. A netlist may fill the frozen core less than 52%, but not more. After the freeze an RTL change needs a reason from a report, a review or a failing test. In the frozen core the macros take 32% and the standard cells 20%, so the cells fill about 30% of the area left between the macros. That leaves room for the halos, the pin channels and the lower density we keep in the lookup channel.
 
 Planned size
 ~~~~~~~~~~~~
