@@ -366,3 +366,13 @@ Each run that decided something, in order. Slacks are setup at SS with ideal clo
      - first route not finished: 31,079 violations after its first iteration
      - 16,584 after repair
      - 2026-12-30-base-third-build
+   * - 2026-12-31
+     - the mended RTL's base built a fourth time from an empty build folder (flow of 3b154a0)
+     - first route, not finished
+     - +5.3 / +101.2 (global route)
+     - 0
+     - +10.0 ps at FF (global route)
+     - 0 on the global route
+     - first route not finished: 31,258 violations after its first iteration
+     - 16,584 after repair
+     - 2026-12-31-base-fourth-build

@@ -13,7 +13,9 @@ The FMC sits beside the ingress pipeline of one four-port group of a 48-port 64G
 - Base: the release run's base (flow of commit 8c34469, run record "Release run: both revisions from a clean clone with an empty build folder") ended SIGNOFF PASS in a whole `signoff run signoff/fmc.toml --record` (28 classes passed in `func` and `shift` at SS, TT and FF; 48 min 36 s), and passed the own checks. Its worst paths are in `runs/paths/release-base.txt`.
 - Next stepping: the sixth ECO run (flow of commit 0764f09, run record "Next stepping ECO, sixth run: repeaters on the slow wires of base drivers") on the earlier base of commit 51574e6's closing round ended SIGNOFF PASS in a whole `signoff run signoff/fmc_eco.toml --record`, with 2,054 cells added (1.94%) and 283 moved (0.27%) of 106,072, and passed the own checks and every hand-off view check. The ECO round and the recheck stage have changed since that run (commits ff6e47a, f997ea3 and f98a7c3), so the committed `eco/` flow is not the one that was signed off. No next stepping was signed off on the release run's base.
 
-**The mended RTL's base: how far it got.** Its first build (flow of commit f61bca8) ended SIGNOFF FAIL in `signoff run signoff/fmc.toml -j 8 --record` on routing and DRC alone, both for one M2 corner-spacing marker on `net28443` at (78.83, 163.14) um that the detailed router had not reported; the 26 other classes and the own checks passed (setup +13.2 ps at SS, hold +9.4 ps at FF, worst data transition 125.9 ps, IR drop 1.69%; run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). `signoff/pending` lists that marker. Its databases were lost before it could be repaired, and the layout picture above is of that build. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill) that runs the router's checker afresh on the whole die and routes again the nets at the markers that it finds away from its own tile edges (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). It has cleared a bad input on the flow's small sample block and has not yet been seen to clear a marker at full size. The second build got into its second route before its working session ended; no later result of it was kept, and its build folder did not come back. The third build, by `make final` on an empty build folder from the flow of commit 3b154a0 (run record "Mended RTL's base built a third time, from an empty build folder on a new machine"), had reached its first detailed route, which was stopped in its second iteration because it could not end within the working session: the machine of this session is slower, and that route's first iteration alone took 1 h 37 min (31,079 violations), against about 2 h 24 min for the whole route before. Its databases up to the global route (setup +5.1 ps at SS, hold +10.0 ps at FF, no overflow) were left in that session's build folder, which is not part of the repository. Its second route, swap, recheck, fill, GDS, sign-off and own checks have not run.
+**The mended RTL's base: how far it got.** Its first build (flow of commit f61bca8) ended SIGNOFF FAIL in `signoff run signoff/fmc.toml -j 8 --record` on routing and DRC alone, both for one M2 corner-spacing marker on `net28443` at (78.83, 163.14) um that the detailed router had not reported; the 26 other classes and the own checks passed (setup +13.2 ps at SS, hold +9.4 ps at FF, worst data transition 125.9 ps, IR drop 1.69%; run record "Configuration faults after the freeze: command FIFO, tracker write queue, tracker read way and reads across a management reset"). `signoff/pending` lists that marker. Its databases were lost before it could be repaired, and the layout picture above is of that build. The flow now has a recheck stage in each revision (`make recheck`, `make eco-recheck`, after the swap and before fill) that runs the router's checker afresh on the whole die and routes again the nets at the markers that it finds away from its own tile edges (run record "Recheck stage: the router's checker afresh before fill, and the mended RTL's base built again"). It has cleared a bad input on the flow's small sample block and has not yet been seen to clear a marker at full size. The second build got into its second route before its working session ended; no later result of it was kept, and its build folder did not come back. The third and fourth builds began on empty build folders on slower machines, from the flow of commit 3b154a0 (run records "Mended RTL's base built a third time, from an empty build folder on a new machine" and "Mended RTL's base built a fourth time, from an empty build folder"). Both reached their first detailed route with no overflow at the global route (setup +5.1 and +5.3 ps at SS, hold +10.0 ps at FF), and both routes were stopped in their second iteration before their working sessions ended; the first iteration alone took 1 h 37 min and 1 h 29 min, against about 34 minutes on the release run's machine. No database after the global route exists from either.
+
+**On this machine no build of the present RTL can be signed off within one working session.** At the pace measured in the fourth build, a base from an empty build folder takes about 1 h 15 min to the global route and 5 to 6 h for each of its two detailed routes, about 13 h to a sign-off in all, and the next stepping adds a third route; every run ends when a session ends, and the build folder has come back empty in each of the last three sessions. A build folder kept between sessions is needed to finish it: even at the stage times of the release run's faster machine (below, section Test command), the base's stages, its sign-off and its own checks add up to about 6 h 40 min, and both revisions to about 11 h.
 
 **The mended RTL's next stepping has not been built.** Its repair round ran once, on the first base (2,156 cells added, 2.02%, and 259 moved, 0.24%, of 106,552); its route, sign-off and own checks did not run.
 
@@ -55,7 +57,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes on its own (11 min 50 s on the clone of commit 6b0d4c2), 20 min 33 s on the clone of commit 9d7df88 beside a detailed route, and, on a slower machine, 31 min 27 s on the clone of commit 789380c beside the placement, clock tree, scan and repair stages and 23 min 46 s on the clone of commit dfb862d on its own.
 
-`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, the recheck, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, recheck, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h, most of it in three detailed routes: on the release run's base, 37 minutes to the global routes, 2 h 14 min for the first route (twelve threads, peak 32.5 GB), 6 minutes for the closing round, 2 h 28 min for the second route (peak 33.8 GB), 3 minutes for the swap, about 3 minutes for a recheck that finds no marker to reroute (2 min 35 s on the mended RTL's first route, peak 30.5 GB, so it does not run beside a detailed route), 4 minutes of fill and GDS, 49 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The machine of 2026-12-30 was slower: its global route took 2,780 s alone, against 2,082 s beside a CI run before, and the first route's first iteration alone 1 h 37 min (run record "Mended RTL's base built a third time, from an empty build folder on a new machine"). The release run is `make signoff SIGNOFF_FLAGS=--record`, which writes the runs' figures to `runs/signoff.csv`. The sign-off command's release bars (`--release`, under which nothing may be open) compare a run's figures with that record, so they do not go together with `--record` (the command stops at once: "CI and releases compare figures with the record; write it in a run of your own") and apply in a run of their own after it, `make signoff SIGNOFF_FLAGS=--release`.
+`make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, the recheck, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, recheck, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h, most of it in three detailed routes: on the release run's base, 37 minutes to the global routes, 2 h 14 min for the first route (twelve threads, peak 32.5 GB), 6 minutes for the closing round, 2 h 28 min for the second route (peak 33.8 GB), 3 minutes for the swap, about 3 minutes for a recheck that finds no marker to reroute (2 min 35 s on the mended RTL's first route, peak 30.5 GB, so it does not run beside a detailed route), 4 minutes of fill and GDS, 49 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The machines of 2026-12-30 and 2026-12-31 were slower: on the second, synthesis to the end of the global route took 4,373 s alone and the first route's first iteration 1 h 29 min (run records "Mended RTL's base built a third time, from an empty build folder on a new machine" and "Mended RTL's base built a fourth time, from an empty build folder"). The release run is `make signoff SIGNOFF_FLAGS=--record`, which writes the runs' figures to `runs/signoff.csv`. The sign-off command's release bars (`--release`, under which nothing may be open) compare a run's figures with that record, so they do not go together with `--record` (the command stops at once: "CI and releases compare figures with the record; write it in a run of your own") and apply in a run of their own after it, `make signoff SIGNOFF_FLAGS=--release`.
 
 `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode, pin order and scan chains), and `make check-handoff` compares each of them with the layout. `make eco-handoff` and `make eco-check-handoff` do the same for the next stepping. On the release run's base `make check-handoff` (three threads, beside the next stepping's route) took 4 min 17 s and passed every check; on the earlier base's closing-round database the views took 309 s and passed the check, and on the next stepping's database of the second ECO run 329 s, and passed it too. On the third ECO run's database the check (6 min 23 s) failed on the SPEF of each corner, which lacked the 21 nets that the route left without a wire, and passed every other view; on the fourth, fifth and sixth ECO runs' databases it passed every check (5 min 59 s, 4 min 1 s and 4 min 11 s). The integration notes in `doc/integration.rst` say what the chip must provide around the block.
 
