@@ -44,3 +44,8 @@ Not run or open
 - The first route was stopped at 10:51 UTC, so that the working session could end with its work landed; a stopped route leaves no database. The databases up to the global route lie in the build folder under stamps that match the committed files, and are not part of the repository.
 - The closing round, the second route, the swap, the recheck stage, fill, GDS, the sign-off and the own checks of this build did not run, so no layout of the mended RTL is signed off, and neither revision of it can be built here within one working session.
 - The next stepping of the mended RTL: not built.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit e34473c, with an empty HOME, on the machine alone after the route was stopped: passed in 26 min 11 s (1,571 s).

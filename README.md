@@ -55,7 +55,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
     make ci
 
-This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes on its own (11 min 50 s on the clone of commit 6b0d4c2), 20 min 33 s on the clone of commit 9d7df88 beside a detailed route, and, on a slower machine, 31 min 27 s on the clone of commit 789380c beside the placement, clock tree, scan and repair stages and 23 min 46 s on the clone of commit dfb862d on its own.
+This runs the flow through placement with its own floorplan and scan-target check, `signoff run --early` on the placed database, and `signoff run signoff/fmc.toml --only lock,design,bench,coverage,mutants`. `.ci/run` installs what it needs and calls it. On clean clones it has taken 12 to 16 minutes on its own (11 min 50 s on the clone of commit 6b0d4c2), 20 min 33 s on the clone of commit 9d7df88 beside a detailed route, and, on a slower machine, 31 min 27 s on the clone of commit 789380c beside the placement, clock tree, scan and repair stages 23 min 46 s on the clone of commit dfb862d on its own, and 26 min 11 s on the clone of commit e34473c on its own.
 
 `make signoff` builds and judges both revisions from a clean checkout. For the base it builds the level to GDS (synthesis, floorplan, power grid, placement, clock trees, scan chains, repair, global and detailed routing, the closing round, the second route, the swap, the recheck, fill, GDS), runs `signoff run signoff/fmc.toml` and then the project's own checks (`flow/own_checks.sh`: clock transition, port register skew and SRAM clock offset, SLVT share and hold-buffer area, the scan flush and the four-state reset run). It then builds the next stepping from the base's final database in `build/fmc_eco` (`make eco`: repair round, route, swap, recheck, fill, GDS), runs `signoff run signoff/fmc_eco.toml` on it and the same own checks on its layout (`flow/own_checks.sh eco`). Any failure fails the target, and the second revision is still built and judged after a failure of the first. A check of our own counts as open, not failed, while `signoff/pending` lists it. From a clean checkout this takes about 11 h, most of it in three detailed routes: on the release run's base, 37 minutes to the global routes, 2 h 14 min for the first route (twelve threads, peak 32.5 GB), 6 minutes for the closing round, 2 h 28 min for the second route (peak 33.8 GB), 3 minutes for the swap, about 3 minutes for a recheck that finds no marker to reroute (2 min 35 s on the mended RTL's first route, peak 30.5 GB, so it does not run beside a detailed route), 4 minutes of fill and GDS, 49 minutes of sign-off on eight jobs and about 13 minutes of own checks; for the next stepping, 10 minutes for the committed repair round (`make eco-repair` on six threads, on its own), and on the sixth ECO run 2 h 28 min for its route (peak 33.6 GB), 4 minutes for its swap, 5 minutes of fill and GDS, 49 minutes of sign-off and 11 minutes of own checks beside it. Only one detailed router fits the machine's memory at a time. The machines of 2026-12-30 and 2026-12-31 were slower: on the second, synthesis to the end of the global route took 4,373 s alone and the first route's first iteration 1 h 29 min (run records "Mended RTL's base built a third time, from an empty build folder on a new machine" and "Mended RTL's base built a fourth time, from an empty build folder"). The release run is `make signoff SIGNOFF_FLAGS=--record`, which writes the runs' figures to `runs/signoff.csv`. The sign-off command's release bars (`--release`, under which nothing may be open) compare a run's figures with that record, so they do not go together with `--record` (the command stops at once: "CI and releases compare figures with the record; write it in a run of your own") and apply in a run of their own after it, `make signoff SIGNOFF_FLAGS=--release`.
 
